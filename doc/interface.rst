@@ -289,12 +289,12 @@ rst_n is sampled by a register at the pin and carried to all nine dividers throu
 
 After rst_n is sampled low, every sample domain is in reset and tile_ready is low within 16 clk_smp cycles.
 
-While tile_ready is low, start_strobe and fb_valid are ignored, and every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. A transfer that is pending at the load bridge when the sample reset asserts ends with ERROR, and its word may or may not have been written. A load request already sent to a channel is either completed in full or not at all.
+While tile_ready is low, start_strobe and fb_valid are ignored, and every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. A transfer that the sample side has not answered when its reset asserts ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered before its reset ends normally, and an OKAY write then took place. A load request already sent to a channel is either completed in full or not at all.
 
 AHB reset
 ~~~~~~~~~
 
-hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side, and the bridge takes no new request until that completion has returned, so the first transfer after the reset may wait longer than usual.
+hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side without an answer, and the sample side takes no new request until it has ended, so the first transfer after the reset may wait longer than usual.
 
 AHB-Lite slave
 --------------
@@ -303,7 +303,7 @@ The slave takes a transfer when hsel, hready and htrans[1] are high. Every trans
 
 A transfer gets a two-cycle ERROR response (hreadyout low with hresp high, then both high) when hsize is not 2 (a 32-bit word), when haddr[1:0] is not 0, when the address is not mapped, when it writes a read-only register, or when its target refuses it. Otherwise it gets OKAY.
 
-Transfers to the ID register take one wait state. Every other transfer crosses to clk_seq through the load bridge, and hreadyout stays low until the answer has returned. Writes are never posted. Such a transfer takes about 8 hclk cycles.
+Transfers to the ID register take one wait state. Errors that the address alone decides (size, alignment, unmapped addresses, including those inside a channel window, and writes to read-only registers) are answered at once. Every other transfer crosses to clk_seq through the load bridge, and hreadyout stays low until the answer has returned. Writes are never posted. Such a transfer takes about 8 hclk cycles.
 
 Address map
 ~~~~~~~~~~~
@@ -398,7 +398,7 @@ Registers
    * - STATUS
      - [0] running, [1] busy, [15:8] command address
      - 0
-     - running: the sequencer is starting or running. busy: a generator has an active or pending play.
+     - running: the sequencer is starting or running. busy: a generator has an active or pending play whose last bank read has not yet been made.
 
 While a swap is armed, every access to the shared table is refused with ERROR, so no read-modify-write of the shadow bank can straddle the swap.
 
@@ -503,7 +503,7 @@ PLAY plays words first, first + 1, ... (wrapping at 255) of bank *b* on generato
 
 BRANCH tests feedback bit *bit*. It is taken when the bit equals *polarity*, and the next command issued is entry *target*; otherwise it is the next entry. Without the wait flag, the test uses the feedback register as it stands in the issue cycle *t*: the state of the last fb_valid taken at the tile pins in a cycle up to *t* − 3. With the wait flag, the command waits for the first fb_valid taken at the tile pins in a cycle *f* ≥ *t* − 3, tests the state that came with it in cycle *f* + 3, and the next command is issued in cycle *f* + 4.
 
-LOOP uses one of two counters. If the counter is inactive, it becomes active with the value *repeats* and the branch to *target* is taken. If it is active and above zero, it counts down by one and the branch is taken. If it is active and zero, it becomes inactive and the next entry follows. The body between *target* and the LOOP therefore runs *repeats* + 1 times.
+LOOP uses one of two counters. If the counter is inactive and *repeats* is zero, the next entry follows. If it is inactive and *repeats* is not zero, it becomes active with the value *repeats* − 1 and the branch to *target* is taken. If it is active and above zero, it counts down by one and the branch is taken. If it is active and zero, it becomes inactive and the next entry follows. The body between *target* and the LOOP therefore runs *repeats* + 1 times.
 
 SETAMP sets the amplitude of generator *g* mod NUM_GEN, a signed 16-bit value. SETFREQ fetches entry *e* of the active bank of the shared table and sets the frequency word (bits [31:0] of the entry) and phase offset (bits [63:32]) of generator *g* mod NUM_GEN. SETFREQ occupies 12 cycles, so the next command always sees the new values. A PLAY takes the amplitude, frequency word and phase offset of its generator as they stand when the PLAY is issued. After a sample reset all three are zero.
 
@@ -512,7 +512,7 @@ Generator queue
 
 Each play occupies a run of *stream cycles*, one word per cycle. A PLAY issued in cycle *t* plays word *j* in stream cycle *u0* + *j*, where *u0* is the later of *t* + 10 and the cycle after the last stream cycle of the generator's previous play. A PLAY can be issued in cycle *t* only while every earlier play of its generator starts in a stream cycle up to *t* + 10; otherwise the PLAY waits. Consecutive plays on one generator are therefore seamless, and a generator holds one active and one pending play.
 
-STOP ends the active and pending plays of every generator: no word is read from a bank after the cycle in which the STOP is taken. Words already read still reach the DAC.
+STOP ends the active and pending plays of every generator, and no word is read from a bank after the cycle *d* in which the STOP is taken. Words already read still reach the DAC, so stream cycles up to *d* + 7 may still carry samples, and from *d* + 8 on the generators give 0. A command that would issue in cycle *d* is not issued. A SETFREQ reply that arrives after a STOP still sets its generator's parameters.
 
 Samples
 ~~~~~~~

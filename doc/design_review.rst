@@ -1,0 +1,145 @@
+Design review
+=============
+
+Before any design work the plan was reviewed by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. The plan with its Interface chapter was later reviewed in the same way, which gave the last four cases below. Every fix is covered by the test or run named beside it.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The divided path (about 185 ps at SS) and its tree cannot fit in the 115 ps between the clk_smp and divided-clock targets. A divider balanced like any sink puts the divided sinks near 985 ps, and an early-tapped divider fed from a port register loses over 200 ps to skew.
+     - serious
+     - Each divider is an early tap of the clk_smp tree. The dividers and the reset stages around them form a clock-generation group with written offsets, outside the skew groups, and rst_sync is captured at the domain mean and stepped down in steps of at most 60 ps (Design plan, sections Insertion delay and skew and Clock-generation group).
+     - the project's clock report per domain and crossing pair, flat timing at every corner, sign-off clocks check
+   * - 2
+     - With rst_n low the dividers sit at count zero, so the divided clocks stop. No divided-clock register is ever reset, the DAC words freeze, and a table access waits for a reply that never comes.
+     - serious
+     - The dividers run freely through reset and are aligned at its release. Each divided domain is held in reset for a stated number of its own edges, and every target behind the load bridge answers ERROR during a sample reset.
+     - bench run sample_reset
+   * - 3
+     - hresetn passed through a two-stage synchronizer keeps the hclk registers in reset for two cycles after release. A NONSEQ write in the first cycle after release is dropped but answered OKAY.
+     - serious
+     - hresetn is synchronous to hclk, timed with the AHB input budget and used directly as the synchronous reset of every hclk register.
+     - bench run ahb_reset
+   * - 4
+     - A write accepted at one hclk edge is still in the crossing when rst_n falls 1 ns later. Whether the macro takes it is undefined, and its response can be lost.
+     - serious
+     - A transfer pending when the sample reset asserts ends with ERROR, and its word may or may not have been written. No transfer is left without a response.
+     - bench run reset_in_transfer
+   * - 5
+     - The AHB side's view of "stopped" is two or more hclk cycles old. A start strobe starts fetches while a lane write accepted as stopped reaches the single-port command table, so a fetch is lost or the write is dropped after OKAY.
+     - serious
+     - The channel decides acceptance in clk_seq in the same cycle as its run state, and a start in that cycle wins. Loads are not posted, and hreadyout stays low until the decision returns.
+     - bench run start_vs_load
+   * - 6
+     - rst_n released near a clk_smp edge reaches two tiles on different edges, so their dividers run 667 ps apart. On a tile of the late phase, fb_state arrives 667 ps after its 667 ps input delay and so uses the whole 1333 ps cycle, and one start strobe is taken a sample period apart on the two tiles.
+     - serious
+     - rst_n is synchronous to clk_smp and released by the chip's reset controller on one edge at every tile. It is registered at the pin without a synchronizer and reaches all nine dividers through the same number of stages.
+     - bench run divider_phase, on RTL and on the final netlists
+   * - 7
+     - Nothing returns a channel to stopped once it runs, so every later load is refused until a sample reset.
+     - serious
+     - A program ends at a HALT, and a write to the channel's STOP register ends it at once. Both return the channel to stopped.
+     - bench run load_run_halt
+   * - 8
+     - The fakeram_256x64 table bank (16.72 by 42 um, pins on a 42 um edge) fits the 25 um north band only turned a quarter, which the kit does not allow and which would line all its M4 pins up on one edge.
+     - serious
+     - The top's area is L-shaped. A west column holds the AHB logic and both table banks unrotated with their pins facing east, and a north band of about 20 um carries the horizontal buses. The tile becomes about 470 by 293 um.
+     - the project's floorplan check in CI (macro orientation, keep-outs, pin sides)
+   * - 9
+     - Utilization counted over the core less the macros, with the outline sized from synthesized area, comes to about 70% by that count and about 80% by OpenROAD's count once scan, taps, the tree and repair are in.
+     - serious
+     - Utilization is counted as OpenROAD counts it, macros included, on the final placed design, and the outline is derived from a trial pass at RTL freeze.
+     - the project's utilization check in CI, outline at RTL freeze
+   * - 10
+     - The locked cell setting of twice the estimate was read as a size ratio of 2 against a bar of 1.5.
+     - rejected in part
+     - Not a fault. The cell setting in the limits is the planned size, and the sign-off allows 1.5 times that. The machine's fit of about 110,000 synthesized cells a level is kept separately, by NUM_GEN.
+     - first synthesis cell count
+   * - 11
+     - The table's four-slot rotation is not aligned to the start strobe, so a set-parameter takes effect 0 to 3 cycles later depending on the slot phase, and the NCO phase of later pulses moves with it.
+     - minor
+     - Each reply is delayed to one fixed latency from its request, whatever the slot phase.
+     - bench run table_slots
+   * - 12
+     - The gearbox emits eight samples every clk_dac cycle, zeros included, so a count of emitted samples reads 2.0 even when words are dropped.
+     - minor
+     - Only samples equal to the reference model's count, in a window where every generator plays back to back.
+     - bench run workload, goal bench_channel_samples_per_smp_cycle
+   * - 13
+     - The macros have no write mask, so a 32-bit lane write overwrites the other 96 bits of its word.
+     - minor
+     - First fixed by a staging register that wrote the word on its last lane. That fix failed case 20 and was replaced by a read-modify-write.
+     - bench run lane_writes
+   * - 14
+     - A binary divide-by-4 taken from the counter's top bit rises on clk_seq falling edges, which the timing does not assume.
+     - minor
+     - Every clk_dac rising edge falls on a clk_seq rising edge.
+     - bench run divider_phase
+   * - 15
+     - After a scan shift the dividers hold the shifted pattern, so one partition's clk_seq can run in antiphase to the top's.
+     - minor
+     - A return from scan_mode requires a sample reset, which realigns the dividers, and an AHB reset, which clears the hclk registers.
+     - the project's scan shift simulation, then bench run divider_phase
+   * - 16
+     - The stock tap script gives no taps to rows under 14 um beside a macro, so any cell in a 12 um channel or in the 4 um south strip breaks the tap rule.
+     - minor
+     - The channels hold no cells. The top's floorplan script places taps in its short rows.
+     - sign-off early tap rule in CI
+   * - 17
+     - Twice 0.66667 ns is 1.33334 ns, longer than a divided-clock limit of 1.33333 ns.
+     - minor
+     - The master period is written as 666.666 ps.
+     - sign-off early sdc check
+   * - 18
+     - With clocks created only on the ``_i`` ports, the partition's clk_seq_o and clk_dac_o are unconstrained outputs.
+     - minor
+     - The partition SDC creates forwarded generated clocks on its ``_o`` ports.
+     - sign-off early constrained check
+   * - 19
+     - At the tile level the DAC budget is referred to the clock at a hardened partition's pin rather than at its output registers, so output hold there is judged about 0.4 ns optimistic.
+     - minor
+     - The project's flat timing script checks the DAC and feedback port budgets against the real register arrivals at every corner.
+     - the project's flat timing script
+
+Specification
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 20
+     - A single 32-bit lane write to a 128-bit word, with the staging register of case 13, either writes the other three lanes from stale staging contents or waits for lanes that never come. The other lanes are overwritten or the write is lost.
+     - serious
+     - Each accepted lane write is a read-modify-write of the word, completed before the OKAY response (Interface, section Memory access rule).
+     - bench run lane_writes
+   * - 21
+     - After a HALT the sequencer is stopped but its generators still play their active and pending plays, so a load accepted as stopped can rewrite a bank that is being read.
+     - serious
+     - Memories are accessed only while the sequencer is stopped and no generator has an active or pending play. A STOP write ends every play.
+     - bench run load_run_halt
+   * - 22
+     - Set-parameter commands issued back to back outrun the shared table's fixed-latency reply, so a following PLAY starts with the old frequency and phase.
+     - serious
+     - A channel has one table request outstanding. SETFREQ occupies 12 cycles, so the next command sees the new values, and a PLAY takes its generator's parameters as they stand at its issue.
+     - bench run table_slots
+   * - 23
+     - A start strobe or feedback that arrives shortly after the release of a sample reset, while the tile's sample domains are still in reset, is lost with no sign to the readout tile, although the specification said that the first transfer after a sample reset is taken.
+     - serious
+     - A north-edge output, tile_ready, is high from cycle 2 (clk_smp edge E17). start_strobe and fb_valid are ignored while it is low, and the specification no longer claims that the first transfer is taken.
+     - bench run sample_reset, which checks the timing of tile_ready

@@ -1,0 +1,10 @@
+Gittern-AWG
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

@@ -1,0 +1,559 @@
+Design plan
+===========
+
+Gittern-AWG is the waveform sequencer tile of a four-tile AWG chip in ASAP7. Each tile drives four DAC channels at 3 GS/s. A channel steps its own command table, plays stored complex waveforms on up to four pulse generators, each with its own amplitude and NCO, and sums them into two 16-bit samples per cycle of the 1.5 GHz sample clock, eight per 128-bit DAC word. The tile is one hardened channel partition placed four times beside shared top logic: an AHB-Lite slave that loads every memory, a shared frequency and phase table, the feedback router from the readout tile, and the timebase with the start strobe.
+
+What is seen at the ports and registers is specified in the Interface chapter.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off name
+     - planned cells
+     - cell setting in the limits
+   * - channel partition
+     - awg_channel
+     - u_channel_0 to u_channel_3
+     - channel
+     - 68,000
+     - 136,000
+   * - tile top
+     - gittern_tile
+     - top
+     - tile
+     - 28,000 (own cells)
+     - 56,000
+
+The sizing parameter is ``NUM_GEN``, the number of generators per channel, planned 4 and accepted from 2 to 4. It is set once from the first synthesis count, to the value that comes nearest 68,000 cells per partition. The sample rate and the four waveform banks do not change with it. Sign-off fits this machine up to about 110,000 synthesized cells in one level, so if NUM_GEN = 2 still exceeds that, the parameter may go below its range.
+
+.. list-table:: Channel partition
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - chan_clocks
+     - clk_smp
+     - divide-by-2 and divide-by-4, reset alignment, clock muxes and gates
+   * - seq_core
+     - clk_seq
+     - command fetch and issue, loop counters, run state
+   * - fb_capture
+     - clk_seq
+     - feedback register, 32 state bits
+   * - mem_load
+     - clk_seq
+     - load port, acceptance decision, read-modify-write of memory words
+   * - fpt_client
+     - clk_seq
+     - table requests and parameter update
+   * - pulse_gen (NUM_GEN copies)
+     - clk_seq, clk_smp
+     - bank read, word crossing into clk_smp, scaling, NCO and rotation
+   * - sum_gearbox
+     - clk_smp, clk_dac
+     - saturating sum, gearbox into the 128-bit word, crossing into clk_dac, output register
+
+.. list-table:: Tile top
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ahb_slave
+     - hclk
+     - AHB-Lite decode, ID register, ERROR responses
+   * - load_bridge
+     - hclk, clk_seq
+     - request and response crossing with handshake synchronizers, tile clk_seq registers
+   * - fpt
+     - clk_seq
+     - two 256x64 table banks, four-slot rotation, fixed-latency replies
+   * - fb_router
+     - clk_seq
+     - input register at the north pins, broadcast register to each partition
+   * - timebase
+     - clk_seq
+     - time count, start strobe capture and broadcast, tile_ready
+   * - tile_clocks
+     - clk_smp
+     - top divider, rst_n pin register, rst_sync pipeline, forwarded clocks
+
+Every macro, clock gate, clock mux, synchronizer and forwarded-clock buffer stands behind a wrapper module. Each channel holds four ``fakeram_256x128`` waveform banks and one ``fakeram_256x64`` command table, and the top holds two ``fakeram_256x64`` table banks, 22 macros in all. The macros' Liberty is a typical-only view, so every figure below that depends on it is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SDC names
+     - source
+     - period as written
+     - setup / hold uncertainty
+   * - sample
+     - clk_smp
+     - port clk_smp, south edge
+     - 666.666 ps
+     - 20 / 8 ps
+   * - sequencer
+     - clk_seq (top and partition), clk_seq_ch0 to clk_seq_ch3 (partition copies at the top), clk_seq_fwd (fb_clk)
+     - divide-by-2 of clk_smp
+     - 1333.332 ps
+     - 30 / 8 ps
+   * - DAC word
+     - clk_dac (partition), clk_dac_ch0 to clk_dac_ch3 (at the top), clk_dac_fwd0 to clk_dac_fwd3 (dac0_clk to dac3_clk)
+     - divide-by-4 of clk_smp
+     - 2666.664 ps
+     - 60 / 8 ps
+   * - AHB
+     - hclk
+     - port hclk, west edge, asynchronous
+     - 5000 ps
+     - 150 / 8 ps
+   * - scan shift
+     - scan_clk
+     - port scan_clk, west edge
+     - 10000 ps
+     - 150 / 8 ps
+
+The master period is written as 666.666 ps because twice 666.67 ps would exceed the specification's divided-clock periods. Every divided and forwarded clock carries a name that begins with clk_seq or clk_dac, so the specification's limits for those clocks apply to it. The SDC is written in ps and fF.
+
+Dividers and reset alignment
+----------------------------
+
+Nine dividers exist: a divide-by-2 and a divide-by-4 in each partition, and a divide-by-2 at the top. Each is a ``clock_divider`` of two registers clocked by clk_smp. It runs freely through reset, so every divided domain keeps its clock while it is held in reset. The dividers are aligned by the release of the sample reset. A single ``align`` pulse loads both registers with zero, after which clk_seq toggles on every clk_smp edge and clk_dac toggles on every second one, so every clk_dac rising edge falls on a clk_seq rising edge.
+
+The rst_n pin register and the two registers after it are in tile_clocks, and the third (rst_sync) goes to all four partitions and to the top's own reset alignment. Every copy of the alignment has the same stages, so all nine dividers load on the same clk_smp edge. E0 is the first clk_smp edge at which the pin register samples rst_n high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clock
+     - low after edge
+     - note
+   * - r0
+     - clk_smp
+     - E0
+     - rst_n pin register, holds the inverted pin
+   * - r1
+     - clk_smp
+     - E1
+     -
+   * - r2 (rst_sync)
+     - clk_smp
+     - E2
+     - sent to the four partitions and to the top's alignment
+   * - s0 to s4
+     - clk_smp
+     - E3 to E7
+     - step registers, s0 at the partition pin
+   * - s5
+     - clk_smp
+     - E8
+     - align = s5 and not s4, high only in the clk_smp cycle before E8
+   * - dividers
+     - clk_smp
+     - E8
+     - load zero at E8, first common rising edge of clk_seq and clk_dac at E9
+   * - s6 to s8
+     - clk_smp
+     - E9 to E11
+     -
+   * - s9, s10 (rst_smp)
+     - clk_smp
+     - E12, E13
+     - reset of the clk_smp domain
+   * - rst_seq
+     - clk_seq
+     - E13
+     - samples s9, reset of the clk_seq domain
+   * - rst_dac
+     - clk_dac
+     - E13
+     - samples s9, reset of the clk_dac domain
+
+rst_seq and rst_dac sample s9 rather than s8 because s9 changes at E12, a falling edge of clk_seq, so their capture at E13 has no same-edge race in zero-delay simulation. Cycle 0 therefore begins at E13 in every sample domain. After alignment the clk_seq domain is held in reset for three of its edges (E9, E11, E13) and the clk_dac domain for two (E9, E13). Every stage is a plain register with nothing else on its path. An assertion travels the same chain (see Interface, section Sample reset), and since s4 rises before s5, it makes no align pulse.
+
+Clock loop-back
+---------------
+
+A partition's timing view must relate every port on a divided clock to a clock pin of that partition, because a view cannot express a clock generated inside the block. Each partition therefore brings its divider outputs out on ``clk_seq_o`` and ``clk_dac_o`` and takes its divided clocks back in on ``clk_seq_i`` and ``clk_dac_i``. The top joins each pair with a stub of a few microns in the south strip. The divided-clock trees start at the ``_i`` pins.
+
+At the top, the generated clocks clk_seq_ch\ *N* and clk_dac_ch\ *N* are created on the ``_o`` pins of channel *N*. In the partition SDC, forwarded generated clocks are created on the ``_o`` ports, and clk_seq and clk_dac are created on the ``_i`` ports as generated clocks of clk_smp. Their source latency is the path from the partition's clk_smp pin through the divider tap and the divider to the ``_o`` pin, plus the stub, and it is part of the insertion budget below. Flat timing of the tile checks that latency against the partition views at every corner. Each generated clock sits on the clock buffer after its divider register, not on the register's output.
+
+Insertion delay and skew
+------------------------
+
+Insertion delay counts from the tile pin clk_smp. The mean over the sinks of a domain must lie within 30 ps of 650 ps for clk_smp and of 765 ps for every divided clock, to match the neighbour tiles. The budget at SS is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - clk_smp sinks (ps)
+     - divided sinks (ps)
+   * - top trunk, tile pin to the partition's clk_smp pin
+     - 250
+     - 250
+   * - partition pin to the divider tap on the clk_smp tree
+     -
+     - 150
+   * - divider clock-to-output (85 ps), ``_o`` and ``_i`` port buffers with the stub, scan clock mux
+     -
+     - 185
+   * - tree to the sinks
+     - 400
+     - 180
+   * - mean arrival
+     - 650
+     - 765
+
+Inside the partition the budget is 400 ps to clk_smp sinks and 515 ps to divided sinks. The divided path (185 ps) and a tree that reaches the partition's north edge (about 150 ps) do not fit in the 115 ps between the two targets. A divider balanced like any clk_smp sink would put the divided sinks near 650 + 185 + 150 = 985 ps. Each divider is therefore an early tap of the clk_smp tree, about 150 ps after the partition pin and about 250 ps ahead of the clk_smp mean. The divided tree then gets 180 ps, of which 30 ps is left for balancing. The top's divider is tapped from its own clk_smp tree in the same way.
+
+Skew is at most 60 ps per domain within a partition and 120 ps across the tile, over every sink outside the clock-generation group. A domain's sinks therefore lie in a window of mean ± 30 ps, 620 to 680 ps for clk_smp and 735 to 795 ps for the divided clocks. Sinks taken anywhere in their windows could differ by up to 175 ps, more than the 120 ps that the specification allows between clk_smp and a divided clock at a crossing register. The crossing registers are therefore placed deliberately. Every clk_smp register that launches to or captures from a divided clock sits at the late end of its window, and every divided-clock crossing register at the early end. The difference *d* between the divided and the clk_smp register of a crossing pair is then 735 − 680 = 55 ps nominally. With both means anywhere within their 30 ps tolerance it lies between −5 and 115 ps. The project's clock report lists *d* at every crossing pair.
+
+Crossing paths are timed at their synchronous ratio, so the tightest are one clk_smp period, 667 ps. Their margins before the data path are computed at SS with the larger uncertainty of the two clocks and 5% OCV on the clock paths below the partition pin (5% of 485 ps and of 430 ps, 46 ps in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - check
+     - margin
+     - nominal, d = 55 ps
+     - worst case of d
+   * - clk_seq to clk_smp (waveform words)
+     - setup
+     - 667 − d − 30 − 46
+     - 536 ps
+     - 476 ps at d = 115
+   * - clk_seq to clk_smp
+     - hold
+     - d − 8 − 46
+     - +1 ps
+     - −59 ps at d = −5
+   * - clk_smp to clk_seq
+     - setup
+     - 667 + d − 30 − 46
+     - 646 ps
+     - 586 ps at d = −5
+   * - clk_smp to clk_dac (DAC word)
+     - setup
+     - 667 + d − 60 − 46
+     - 616 ps
+     - 556 ps at d = −5
+   * - clk_smp to clk_seq or clk_dac
+     - hold
+     - −d − 8 − 46
+     - −109 ps
+     - −169 ps at d = 115
+
+A setup margin is what the data path may take, clock-to-output, logic, wire and setup time included, at its late derate. A negative hold margin is the least delay that the data path must have at its early derate, so the crossings from clk_smp into the divided clocks need up to 169 ps of clock-to-output, wire and hold buffers. At FF the insertion delays and these offsets shrink together, and hold is repaired there as well.
+
+Clock-generation group
+~~~~~~~~~~~~~~~~~~~~~~
+
+The dividers and the reset stages around them are clock-generation registers. They form a group of their own, outside the skew groups, with the written offsets below. rst_sync is captured by s0 at the clk_smp mean, because s0 is a port register and the sign-off clock check holds port registers close to the domain mean. The chain then steps down to the divider tap through registers on intermediate taps no more than 60 ps apart, so that no path of the chain loses more than 60 ps of setup to skew. From 650 ps to the tap at 400 ps that is five steps of 50 ps. Behind the tap the chain climbs back in steps of 50 ps, which cost hold margin only. rst_seq and rst_dac are clocked from early taps of their divided trees, about 55 ps after the divided roots at 585 ps, so that s9 reaches them in one step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - planned arrival at SS (ps from the tile pin)
+   * - s0
+     - clk_smp
+     - 650
+   * - s1
+     - clk_smp
+     - 600
+   * - s2
+     - clk_smp
+     - 550
+   * - s3
+     - clk_smp
+     - 500
+   * - s4
+     - clk_smp
+     - 450
+   * - s5 and both divider registers
+     - clk_smp
+     - 400
+   * - s6
+     - clk_smp
+     - 450
+   * - s7
+     - clk_smp
+     - 500
+   * - s8
+     - clk_smp
+     - 550
+   * - s9
+     - clk_smp
+     - 600
+   * - s10
+     - clk_smp
+     - 650
+   * - rst_seq
+     - clk_seq
+     - 640
+   * - rst_dac
+     - clk_dac
+     - 640
+
+The divider tap must lie within 30 ps of its planned arrival, and any two registers of the chain that a path joins must lie within 60 ps of each other. rst_seq and rst_dac drive their domains' reset nets, whose buffer trees supply the hold delay that their early clocks take away. The clock report lists each member's arrival against this table.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers, since the neighbour tiles match this tile's insertion delays. The specification's limits give the budgets of the DAC words, the feedback, the start strobe and the AHB ports. The remaining ports are budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - budget
+   * - rst_n
+     - clk_smp
+     - input delay 0 to 333 ps
+   * - tile_ready
+     - clk_seq
+     - output delay 0 to 667 ps
+   * - scan_in, scan_out
+     - scan_clk, shift mode
+     - input and output delay 0 to 5000 ps
+
+Feedback latency
+----------------
+
+From fb_valid at the tile pins in cycle *f*, the first affected DAC word is at the tile pins by cycle *f* + 16, within the specification's 18 clk_seq cycles. The top takes exactly two cycles and the partition fourteen. Every clk_seq input of a partition is registered at its pin and every output comes from a register, so no stage spans the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - stage
+     - level
+     - count
+   * - *f*
+     - input register at the north pins
+     - top
+     - 1
+   * - *f* + 1
+     - broadcast register, one for each partition
+     - top
+     - 1
+   * - *f* + 2
+     - partition pin register
+     - partition
+     - 1
+   * - *f* + 3
+     - branch decision, next address at the command table
+     - partition
+     - 1
+   * - *f* + 4 to *f* + 13
+     - command table read and PLAY issue in *f* + 4, then the generator (queue, bank read, word crossing, scaling, NCO, rotation)
+     - partition
+     - 10
+   * - *f* + 14 and *f* + 15
+     - summer, gearbox, DAC register, word at the pins by the clk_dac edge that begins *f* + 16
+     - partition
+     - 2 at most
+   * - total
+     -
+     -
+     - 16, limit 18
+
+The cycle counts of the Interface chapter are exact, so no stage can be added later for a long wire. A path that misses its cycle is mended by placement.
+
+Branch path
+~~~~~~~~~~~
+
+A BRANCH or LOOP decides in its issue cycle and drives the next command address to the command table's address pins in the same cycle. The longest such path starts at the command table's own clock pin. The table's read data carries the command, whose bit index selects one of the 32 feedback bits, and the polarity test and the address mux follow. Launch and capture share one clock pin, so there is no skew or clock OCV on this path. The sign-off derates instances that have only a typical view by 10%, and that is applied to both macro arcs here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clk_seq period
+     - 1333.3
+   * - setup uncertainty
+     - −30.0
+   * - macro clock-to-output, 218 ps + 10%
+     - −239.8
+   * - macro address setup, 50 ps + 10%
+     - −55.0
+   * - left for logic and wire at the late derate
+     - 1008.5
+   * - logic and wire at nominal delay (÷ 1.05)
+     - 960
+
+These figures rest on the typical-only macro view and are estimates. The command table, seq_core and fb_capture are placed together at the north edge to keep the wire to the macro short.
+
+Floorplan
+---------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - pins
+   * - fakeram_256x128
+     - 16.72 × 84
+     - 4 in each partition
+     - all on one 84 um edge, M4
+   * - fakeram_256x64
+     - 16.72 × 42
+     - 1 in each partition, 2 at the top
+     - all on one 42 um edge, M4
+
+The macros are never rotated. A macro in the west part of a level is mirrored so that its pins face east, and one in the east part is placed as drawn, with its pins facing west.
+
+Partition
+~~~~~~~~~
+
+The partition's area follows from its cells at 62% utilization, counted as OpenROAD counts it: standard cells with taps, buffers and the clock tree, and macros, over the core area. At an assumed average of 0.153 um² a cell (a fifth of the cells scan flops of 0.36 um², the rest 0.10 um² on average), 68,000 cells take 10,400 um². The five macros take 6,320 um². The core is then (10,400 + 6,320) / 0.62 = 26,970 um². The tile's 1.6:1 outline fixes its shape (see Tile below), which gives about 101 by 267 um.
+
+Data flows from north to south. The command table stands at the north end of the west edge, pins facing east, with seq_core, fb_capture, mem_load and fpt_client beside it under the north-edge pins. The waveform banks stand in two columns of two, flush with the west and east edges, pins facing inward, banks 0 and 2 in the west column and banks 1 and 3 in the east. With NUM_GEN = 2 each generator then has both of its banks in one column. The west column is 210 um tall with the command table, and the east column of 168 um stands level with the west column's banks. The generators fill the 67.6 um between the columns, each beside its own bank's pins. sum_gearbox, the output registers and chan_clocks fill the south part above the dac_word, clock and rst_sync pins.
+
+Every macro keeps a 1 um placement halo on its sides that face cells. Macros in one column abut, and columns stand flush with the core edge, so no row beside a macro is shorter than 14 um. The fakeram inputs need about 50 ps of hold at every corner, and those buffers are placed just outside the halo on the pin side.
+
+Pins on the north and south edges are on M5, and those on the west edge (scan_clk, scan_mode, scan_en) on M6.
+
+Tile
+~~~~
+
+The four partitions stand side by side along the south edge, in channel order from west to east, with plain 12 um channels between them. The top's own area is L-shaped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - across (west to east)
+     - um
+     - up (south to north)
+     - um
+   * - die margin
+     - 3
+     - die margin
+     - 1
+   * - west column
+     - 24
+     - south strip
+     - 4
+   * - four partitions
+     - 404
+     - partitions
+     - 267
+   * - three channels
+     - 36
+     - north band
+     - 20
+   * - die margin
+     - 3
+     - die margin
+     - 1
+   * - tile
+     - 470
+     - tile
+     - 293
+
+The outline is 1.60:1 with the long edge south. The channels and die margins hold no cells.
+
+The west column holds ahb_slave, load_bridge, fpt and the two table banks, mirrored with their pins facing east, beside the AHB pins. Each table bank is 16.72 um wide, which leaves about 7 um of the column beside its pins. The north band holds fb_router and timebase at the middle of the north edge beside their pins, and carries the horizontal buses to the partitions' north edges, since M7 runs only north to south. clk_smp enters at the middle of the south edge, between partitions 1 and 2, and each channel's DAC word and clock pins lie on the south edge below its partition's dac_word pins. The south strip carries the port buffers, the clock loop stubs, rst_sync, and the clk_smp trunk from the south pin to each partition's clk_smp pin on equal delay and into the west column. tile_clocks sits at the south end of the west column beside rst_n. The stock tap script gives no taps to rows this short beside a macro, so the top's floorplan script places them.
+
+The top's own cells take about 4,300 um² at the same average and its two banks 1,400 um², about a third of the 17,500 um² L-shaped area. They gather in the west column and the west end of the north band, at about 60% there.
+
+The north band's height is set by its horizontal wires. At its west end it carries, for each partition, the load response (34 bits) and ld_req, the table request and reply (74), status (2) and scan (16), and once for all four the load request fields ld_write, ld_addr and ld_wdata (47). The load bridge drives these fields of all four channels from one register, since it has only one request outstanding. That makes 4 × 127 + 47 = 555 wires. A 20 um band has 416 tracks on M4 and 312 on M6 at their pitches of 48 and 64 nm, and 555 on M2, so the band is filled to 76% of M4 and M6, or 43% with M2. If the trial pass overflows there, the band grows.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is measured on the final placed design, as the sign-off counts it. At the tile the partitions count as macros, so the tile's figure is about 84% and has no limit. These sizes are first estimates. At RTL freeze the partition outline is derived from a trial pass at 62%, with scan, taps, the clock tree and repair in, and the tile outline follows from it by the table above.
+
+Routing layers and the M7 reservation
+-------------------------------------
+
+Partitions route on M1 to M6 and carry their supply pins on M6 straps. The top routes on M1 to M7. Over a partition the top can use only M7, which runs north to south.
+
+The chip reserves a third of the M7 tracks over the tile for its buses to the readout tile. M7 has a pitch of 64 nm, which gives 7,343 tracks across 470 um. The floorplan script blocks the first 20 tracks (1.28 um) of every 60 (3.84 um), from the west edge, by M7 routing blockages, 123 blockages with 2,460 tracks in all. Every 3.84 um of the tile then reserves exactly a third of its tracks for the chip. The top's M7 straps use at most 10 tracks of each free gap, which leaves at least 30 tracks of every 60, about 3,670 across the tile, for signals.
+
+In this floorplan the DAC words leave the partitions' south edges straight into the south strip, and the feedback broadcast runs in the north band, so neither needs M7. If every DAC bit and every broadcast wire ran on M7 over its own partition, a partition's 1,578 tracks would keep 789 for signals, against 128 + 33 = 161 wires, about a fifth.
+
+Power grid and static IR drop
+-----------------------------
+
+Each partition has M1 and M2 rails under its rows, M5 straps that also reach the macros' M4 supply pins, and M6 straps, which are its supply pins. The top's M7 straps, one in each free gap of the M7 reservation with VDD and VSS alternating, cross the partitions' M6 straps and feed them through vias, and the top's own grid in its L-shaped area joins the same M7 straps. The tile's supply pins are its M7 straps.
+
+Static IR drop is at most 3% per rail in total. Because the drops of the two levels add, it is shared as 2.0% inside each partition and 1.0% at the top. At the typical corner (0.7 V), where the drop is judged, these are 14 mV and 7 mV. The macros are assumed to draw 4 mW per fakeram_256x128 and 2 mW per fakeram_256x64, 18 mW in each partition and 4 mW at the top. The cells' power comes from the workload run's activity. The top's straps carry the current of all four partitions, so their width is set by the top's 1.0%.
+
+Test
+----
+
+Scan
+~~~~
+
+Every register is a scan flop, in eight chains in each partition and eight at the top, forty at the tile. Tile chains 8\ *N* to 8\ *N* + 7 run through channel *N* and chains 32 to 39 through the top. Chains are stitched by location within one clock tree, and a lockup latch separates trees where a chain crosses between them. No chain ends on a synchronizer's first stage. The kit's scan flops have no reset, so every register uses a synchronous reset. ASAP7's scan flop has only an inverted output, so chains may invert, and the scan shift simulation allows for that.
+
+In shift mode, scan_mode selects scan_clk at every clock root through the clock-mux wrapper: clk_smp in each partition and at the top, the roots behind clk_seq_i and clk_dac_i, the top's clk_seq and hclk. The dividers are bypassed. scan_en selects shift. The shift leaves the dividers, every register and possibly the memories in an arbitrary state. A return from scan_mode to functional operation therefore requires a sample reset, which realigns the dividers, and an AHB reset, after which the memories are loaded again.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable tied to scan_en so that every gated register shifts. Gated branches are balanced with the free branches of their domain to the same skew bound.
+
+Cell mix
+--------
+
+SLVT cells are at most 32% of each level's standard cells, counted on the routed netlist without taps, fill and decap. The generators' multipliers at 1.5 GHz are the cells most likely to need them.
+
+Modes and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - func
+     - clk_smp, the divided and forwarded clocks, hclk
+     - scan_mode = 0, scan_en = 0
+   * - shift
+     - scan_clk at every root
+     - scan_mode = 1, scan_en = 1
+
+The flow's own SDC leaves scan_mode and scan_en free, so that shift paths also get hold repair. Sign-off holds them by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply, temperature
+     - checks
+   * - SS
+     - 0.63 V, 100 °C
+     - setup with 5% OCV, hold
+   * - TT
+     - 0.70 V, 25 °C
+     - power and static IR drop
+   * - FF
+     - 0.77 V, 0 °C
+     - hold
+
+Throughput figure
+-----------------
+
+The testbench's workload run prints ``FIGURE channel_samples_per_smp_cycle N``, which the sign-off reads as the goal ``bench_channel_samples_per_smp_cycle`` with a minimum of 2.0. In its sustained window every generator of every channel plays back to back. The window lasts at least 1,024 clk_smp cycles, two full banks on each generator. For each channel, the samples at its DAC port that equal the reference model's are counted over the window and divided by the window's clk_smp cycles. The figure is the least of the four channels. A channel cannot exceed 2.0, so the goal allows no lost sample. The same run gives the activity for power.
