@@ -1,0 +1,71 @@
+# sample clock
+create_clock -name clk_smp -period 666.666 [get_ports clk_smp]
+set_clock_uncertainty -setup 20 [get_clocks clk_smp]
+
+# divider outputs, forwarded to the top; every rising edge falls on a clk_smp rising edge
+create_generated_clock -name clk_seq_o -source [get_ports clk_smp] -master_clock clk_smp -edges {1 3 5} [get_ports clk_seq_o]
+create_generated_clock -name clk_dac_o -source [get_ports clk_smp] -master_clock clk_smp -edges {1 5 9} [get_ports clk_dac_o]
+
+# divided trees, rooted at the loop-back inputs
+# A timing view cannot carry a clock generated inside the block, so clk_seq and clk_dac start on the _i ports
+# as generated clocks of clk_smp. Paths among the three clocks are timed at their ratio.
+create_generated_clock -name clk_seq -source [get_ports clk_smp] -master_clock clk_smp -edges {1 3 5} [get_ports clk_seq_i]
+create_generated_clock -name clk_dac -source [get_ports clk_smp] -master_clock clk_smp -edges {1 5 9} [get_ports clk_dac_i]
+set_clock_uncertainty -setup 30 [get_clocks {clk_seq clk_seq_o}]
+set_clock_uncertainty -setup 60 [get_clocks {clk_dac clk_dac_o}]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# functional mode: every clock mux passes its functional clock, no chain shifts
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# scan_clk is stopped outside shift
+set_case_analysis 0 [get_ports scan_clk]
+
+# Chain inputs are parked low by the tester outside shift.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Partition pin budgets: the top's longest register-to-pin path runs from its west column to channel 3, about 420 um
+# or 330 ps at SS, 450 ps with the tile's 120 ps of skew, so each clk_seq pin leaves the top 600 ps, rst_sync 400 ps
+# of the 667 ps period, and dac_word 70 ps of south-strip wiring on top of the tile's 930 ps.
+source /opt/signoff/sdc.tcl
+
+# sample reset from the top's pipeline
+set outside [at_mean_arrival clk_smp]
+set_input_delay {*}$outside -max 400 [get_ports rst_sync]
+set_input_delay {*}$outside -min 0 [get_ports rst_sync]
+
+# load, feedback, table, start and status ports
+set outside [at_mean_arrival clk_seq]
+set seq_inputs [get_ports {ld_req ld_write ld_addr[*] ld_wdata[*] fb_state[*] fb_valid fpt_valid fpt_data[*] start}]
+set seq_outputs [get_ports {ld_done ld_error ld_rdata[*] fpt_req fpt_index[*] sts_running sts_busy}]
+set_input_delay {*}$outside -max 600 $seq_inputs
+set_input_delay {*}$outside -min 0 $seq_inputs
+set_output_delay {*}$outside -max 600 $seq_outputs
+set_output_delay {*}$outside -min 0 $seq_outputs
+
+# DAC word
+set outside [at_mean_arrival clk_dac]
+set_output_delay {*}$outside -max 1000 [get_ports {dac_word[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {dac_word[*]}]
+
+# The chain outputs carry nothing in this mode. Rather than being excepted, they get a loose clk_smp budget of
+# 100 ps outside, which every chain end meets.
+set outside [at_mean_arrival clk_smp]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] tile_func.sdc]
+
+# The flow repairs both modes in one pass: scan control stays free and scan_clk is timed beside the functional
+# clocks. The root muxes never pass scan_clk together with a functional clock.
+unset_case_analysis [get_ports {scan_mode scan_en scan_clk scan_in[*]}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# The clock defined on the top's clk_seq mux stops scan_clk there, so scan_clk gets a copy on that pin once the
+# tree is built. Before the tree, two clocks on one pin would stop the tree builder.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name scan_clk_seq -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 -add $seq_source
+  set_clock_uncertainty -setup 150 [get_clocks scan_clk_seq]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk_seq]
+}
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk*] -group [get_clocks {clk_smp clk_seq clk_seq_ch* clk_dac_ch* clk_seq_fwd clk_dac_fwd* hclk}]
+
+# chains and the shift enable, which gets its buffer tree from repair
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 5000 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 -add_delay [get_ports {scan_out[*]}]

@@ -1,0 +1,33 @@
+# shift clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The table banks have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# shift mode: scan_clk at every clock root, dividers bypassed, chains shifting
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+
+# The functional clocks are stopped while the chains shift.
+set_case_analysis 0 [get_ports {clk_smp hclk}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Chains and the functional ports they pass through get half the shift period outside.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set shift_inputs [get_ports {scan_in[*] rst_n fb_state[*] fb_valid start_strobe hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
+set_input_delay {*}$outside -max 5000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
