@@ -34,22 +34,22 @@ Architecture
      - A write accepted at one hclk edge is still in the crossing when rst_n falls 1 ns later. Whether the macro takes it is undefined, and its response can be lost.
      - serious
      - A transfer pending when the sample reset asserts ends with ERROR, and its word may or may not have been written. No transfer is left without a response.
-     - bench run reset_in_transfer
+     - bench runs sample_reset and both_resets
    * - 5
      - The AHB side's view of "stopped" is two or more hclk cycles old. A start strobe starts fetches while a lane write accepted as stopped reaches the single-port command table, so a fetch is lost or the write is dropped after OKAY.
      - serious
      - The channel decides acceptance in clk_seq in the same cycle as its run state, and a start in that cycle wins. Loads are not posted, and hreadyout stays low until the decision returns.
-     - bench run start_vs_load
+     - bench run start_load
    * - 6
      - rst_n released near a clk_smp edge reaches two tiles on different edges, so their dividers run 667 ps apart. On a tile of the late phase, fb_state arrives 667 ps after its 667 ps input delay and so uses the whole 1333 ps cycle, and one start strobe is taken a sample period apart on the two tiles.
      - serious
      - rst_n is synchronous to clk_smp and released by the chip's reset controller on one edge at every tile. It is registered at the pin without a synchronizer and reaches all nine dividers through the same number of stages.
-     - bench run divider_phase, on RTL and on the final netlists
+     - divider-phase simulation, on RTL and on the final netlists
    * - 7
      - Nothing returns a channel to stopped once it runs, so every later load is refused until a sample reset.
      - serious
      - A program ends at a HALT, and a write to the channel's STOP register ends it at once. Both return the channel to stopped.
-     - bench run load_run_halt
+     - bench run stop_halt
    * - 8
      - The fakeram_256x64 table bank (16.72 by 42 um, pins on a 42 um edge) fits the 25 um north band only turned a quarter, which the kit does not allow and which would line all its M4 pins up on one edge.
      - serious
@@ -69,7 +69,7 @@ Architecture
      - The table's four-slot rotation is not aligned to the start strobe, so a set-parameter takes effect 0 to 3 cycles later depending on the slot phase, and the NCO phase of later pulses moves with it.
      - minor
      - Each reply is delayed to one fixed latency from its request, whatever the slot phase.
-     - bench run table_slots
+     - bench run table
    * - 12
      - The gearbox emits eight samples every clk_dac cycle, zeros included, so a count of emitted samples reads 2.0 even when words are dropped.
      - minor
@@ -79,17 +79,17 @@ Architecture
      - The macros have no write mask, so a 32-bit lane write overwrites the other 96 bits of its word.
      - minor
      - First fixed by a staging register that wrote the word on its last lane. That fix failed case 20 and was replaced by a read-modify-write.
-     - bench run lane_writes
+     - bench run lanes
    * - 14
      - A binary divide-by-4 taken from the counter's top bit rises on clk_seq falling edges, which the timing does not assume.
      - minor
      - Every clk_dac rising edge falls on a clk_seq rising edge.
-     - bench run divider_phase
+     - divider-phase simulation
    * - 15
      - After a scan shift the dividers hold the shifted pattern, so one partition's clk_seq can run in antiphase to the top's.
      - minor
      - A return from scan_mode requires a sample reset, which realigns the dividers, and an AHB reset, which clears the hclk registers.
-     - the project's scan shift simulation, then bench run divider_phase
+     - the project's scan shift simulation, then divider-phase simulation
    * - 16
      - The stock tap script gives no taps to rows under 14 um beside a macro, so any cell in a 12 um channel or in the 4 um south strip breaks the tap rule.
      - minor
@@ -127,19 +127,19 @@ Specification
      - A single 32-bit lane write to a 128-bit word, with the staging register of case 13, either writes the other three lanes from stale staging contents or waits for lanes that never come. The other lanes are overwritten or the write is lost.
      - serious
      - Each accepted lane write is a read-modify-write of the word, completed before the OKAY response (Interface, section Memory access rule).
-     - bench run lane_writes
+     - bench run lanes
    * - 21
      - After a HALT the sequencer is stopped but its generators still play their active and pending plays, so a load accepted as stopped can rewrite a bank that is being read.
      - serious
      - Memories are accessed only while the sequencer is stopped and no generator has an active or pending play. A STOP write ends every play.
-     - bench run load_run_halt
+     - bench run stop_halt
    * - 22
      - Set-parameter commands issued back to back outrun the shared table's fixed-latency reply, so a following PLAY starts with the old frequency and phase.
      - serious
      - A channel has one table request outstanding. SETFREQ occupies 12 cycles, so the next command sees the new values, and a PLAY takes its generator's parameters as they stand at its issue.
-     - bench run table_slots
+     - bench run table
    * - 23
      - A start strobe or feedback that arrives shortly after the release of a sample reset, while the tile's sample domains are still in reset, is lost with no sign to the readout tile, although the specification said that the first transfer after a sample reset is taken.
      - serious
-     - A north-edge output, tile_ready, is high from cycle 2 (clk_smp edge E17). start_strobe and fb_valid are ignored while it is low, and the specification no longer claims that the first transfer is taken.
+     - A north-edge output, tile_ready, is high from cycle 2 (clk_smp edge E17). start_strobe and fb_valid are ignored while it is low, and the specification no longer claims that the first transfer is taken. On the AHB side, the ID register's ready bit shows when the load bridge takes transfers again, and the first transfer after it is taken.
      - bench run sample_reset, which checks the timing of tile_ready

@@ -289,12 +289,12 @@ rst_n is sampled by a register at the pin and carried to all nine dividers throu
 
 After rst_n is sampled low, every sample domain is in reset and tile_ready is low within 16 clk_smp cycles.
 
-While tile_ready is low, start_strobe and fb_valid are ignored, and every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. A transfer that the sample side has not answered when its reset asserts ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered before its reset ends normally, and an OKAY write then took place. A load request already sent to a channel is either completed in full or not at all.
+While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While ready is 0, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. A transfer that the sample side has not answered when its reset asserts ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered before its reset ends normally, and an OKAY write then took place. A load request already sent to a channel is either completed in full or not at all.
 
 AHB reset
 ~~~~~~~~~
 
-hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side without an answer, and the sample side takes no new request until it has ended, so the first transfer after the reset may wait longer than usual.
+hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side without an answer, and the sample side takes no new request until it has ended, so the first transfer after the reset may wait longer than usual. ID.ready reads 0 in the first three hclk cycles after hresetn is released, and a transfer to a target behind the bridge in those cycles waits rather than fails.
 
 AHB-Lite slave
 --------------
@@ -372,9 +372,9 @@ Registers
      - reset
      - meaning
    * - ID
-     - [31:16] 0x4757, [15:8] 0x01, [7:4] 0, [3:0] NUM_GEN
-     - constant
-     - design and the number of generators per channel
+     - [31:16] 0x4757, [15:8] 0x01, [7:5] 0, [4] ready, [3:0] NUM_GEN
+     - constant, ready 0
+     - design and the number of generators per channel. ready is 1 while the load bridge takes transfers to the targets behind it.
    * - FPT_SWAP
      - [0] armed, [1] active bank
      - 0
@@ -398,7 +398,7 @@ Registers
    * - STATUS
      - [0] running, [1] busy, [15:8] command address
      - 0
-     - running: the sequencer is starting or running. busy: a generator has an active or pending play whose last bank read has not yet been made.
+     - running: the sequencer is starting or running. busy: a generator has an active or pending play whose last bank read has not yet been made. The command address is the entry of the command that is being issued or is waiting, while the sequencer runs, and is not specified while it is stopped.
 
 While a swap is armed, every access to the shared table is refused with ERROR, so no read-modify-write of the shadow bank can straddle the swap.
 

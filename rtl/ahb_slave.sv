@@ -15,6 +15,7 @@ module ahb_slave (
   output logic        hresp,
 
   input  logic        sample_refused,
+  input  logic        sample_ready,
   output logic        transfer_request,
   output logic [2:0]  transfer_target,
   output logic [13:0] transfer_address,
@@ -104,7 +105,7 @@ module ahb_slave (
       end
       if (id_wait_q) begin
         ready_q <= 1'b1;
-        rdata_q <= ID_VALUE;
+        rdata_q <= ID_VALUE | {27'd0, sample_ready, 4'd0};
         id_wait_q <= 1'b0;
       end
       if (request_q && transfer_done) begin

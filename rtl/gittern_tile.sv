@@ -48,6 +48,7 @@ module gittern_tile (
   logic             rst_sync;
   logic             rst_seq;
   logic             sample_refused;
+  logic             sample_ready;
   logic             transfer_request;
   logic [2:0]       transfer_target;
   logic [13:0]      transfer_address;
@@ -116,6 +117,7 @@ module gittern_tile (
     .hreadyout        (hreadyout),
     .hresp            (hresp),
     .sample_refused   (sample_refused),
+    .sample_ready     (sample_ready),
     .transfer_request (transfer_request),
     .transfer_target  (transfer_target),
     .transfer_address (transfer_address),
@@ -133,6 +135,7 @@ module gittern_tile (
     .rst_seq          (rst_seq),
     .tile_ready       (tile_ready),
     .sample_refused   (sample_refused),
+    .sample_ready     (sample_ready),
     .transfer_request (transfer_request),
     .transfer_target  (transfer_target),
     .transfer_address (transfer_address),

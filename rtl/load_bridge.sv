@@ -6,6 +6,7 @@ module load_bridge (
   input  logic             tile_ready,
 
   output logic             sample_refused,
+  output logic             sample_ready,
   input  logic             transfer_request,
   input  logic [2:0]       transfer_target,
   input  logic [13:0]      transfer_address,
@@ -52,6 +53,7 @@ module load_bridge (
     .reset            (hclk_reset),
     .tile_ready       (tile_ready),
     .sample_refused   (sample_refused),
+    .sample_ready     (sample_ready),
     .transfer_request (transfer_request),
     .transfer_target  (transfer_target),
     .transfer_address (transfer_address),

@@ -3,6 +3,7 @@ module load_bridge_hclk (
   input  logic        reset,
   input  logic        tile_ready,
   output logic        sample_refused,
+  output logic        sample_ready,
 
   input  logic        transfer_request,
   input  logic [2:0]  transfer_target,
@@ -61,6 +62,7 @@ module load_bridge_hclk (
 
   // handshake: raise with the payload, drop on ack, next one after ack low
   assign sample_refused = settle_q[2] & ~ready_sync;
+  assign sample_ready = settle_q[2] & ready_sync;
 
   assign send = transfer_request & ~request_q & settle_q[2] & ~ack_sync & ready_sync;
   assign refuse = transfer_request & sample_refused;

@@ -1,0 +1,54 @@
+BUILD ?= build
+
+all: place
+
+include tools/synth.mk
+include tools/flow.mk
+include tools/checks.mk
+include tools/eqcheck.mk
+
+# function checks of sign-off on the sources
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants
+
+bench: bench-channel bench-tile
+
+# constraints and taps of each placed level
+early-%: $(BUILD)/%/place/3_place.def
+	signoff run signoff/$*.toml --early $<
+
+early: early-channel early-tile
+
+# divider phase of all nine dividers, and its check on a late divider
+divider-phase:
+	scripts/divider_phase.sh $(BUILD)/divider_phase
+
+divider-phase-fault:
+	scripts/divider_phase_fault.sh $(BUILD)/divider_phase_fault
+
+place: channel-place tile-place
+
+# the landing checks, in the order of their cost; every one runs, and the
+# last line counts them
+CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xprop-fault \
+  synth-channel synth-tile eqcheck-channel eqcheck-tile \
+  channel-place channel-check channel-views tile-place tile-check check-floorplan-case \
+  early-channel early-tile
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# full sign-off of each level, the partition first
+signoff-%:
+	signoff run signoff/$*.toml
+
+signoff: signoff-channel signoff-tile
+
+.PHONY: all bench early place ci signoff divider-phase divider-phase-fault

@@ -1,0 +1,108 @@
+{
+ "top": "awg_channel",
+ "files": [
+  "rtl/awg_pkg.sv",
+  "rtl/clock_buffer.sv",
+  "rtl/clock_mux.sv",
+  "rtl/clock_gate.sv",
+  "rtl/clock_divider.sv",
+  "rtl/reset_align.sv",
+  "rtl/sram_256x128.sv",
+  "rtl/sram_256x64.sv",
+  "rtl/chan_clocks.sv",
+  "rtl/fb_capture.sv",
+  "rtl/mem_load.sv",
+  "rtl/fpt_client.sv",
+  "rtl/seq_core.sv",
+  "rtl/sine_rom.sv",
+  "rtl/nco.sv",
+  "rtl/rotate_scale.sv",
+  "rtl/pulse_gen.sv",
+  "rtl/sum_gearbox.sv",
+  "rtl/awg_channel.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_smp",
+   "period_ns": 0.666666,
+   "target_ns": 0.666666
+  },
+  {
+   "port": "clk_seq_i",
+   "period_ns": 1.333332,
+   "target_ns": 1.333332
+  },
+  {
+   "port": "clk_dac_i",
+   "period_ns": 2.666664,
+   "target_ns": 2.666664
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_sync",
+  "active": "high",
+  "sync": true
+ },
+ "bench": {
+  "top": "tile_tb",
+  "files": [
+   "rtl/sync_2ff.sv",
+   "rtl/tile_clocks.sv",
+   "rtl/ahb_slave.sv",
+   "rtl/load_bridge_hclk.sv",
+   "rtl/load_bridge_seq.sv",
+   "rtl/load_bridge.sv",
+   "rtl/fpt.sv",
+   "rtl/fb_router.sv",
+   "rtl/timebase.sv",
+   "rtl/gittern_tile.sv",
+   "tb/models/fakeram_256x128.sv",
+   "tb/models/fakeram_256x64.sv",
+   "tb/awg_model.sv",
+   "tb/tile_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=feedback +seed=1",
+   "+test=sample_reset +seed=1",
+   "+test=ahb_reset +seed=1",
+   "+test=both_resets +seed=1",
+   "+test=start_load +seed=1",
+   "+test=stop_halt +seed=1",
+   "+test=table +seed=1",
+   "+test=lanes +seed=1",
+   "+test=sequencer +seed=1"
+  ],
+  "instance": "dut.u_channel_0"
+ },
+ "spec": "doc/interface.rst",
+ "model": "tb/awg_model.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/channel/config.mk",
+  "sdc": [
+   "constraints/channel_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_channel_samples_per_smp_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

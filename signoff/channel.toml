@@ -1,0 +1,76 @@
+include = "signoff/channel.limits.toml"
+design = "designs/channel.json"
+
+[files]
+synth = "build/channel/synth/1_2_yosys.v"
+def = "build/channel/place/3_place.def"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/channel_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# partition pin budgets, as the functional constraints write them
+[[timing.port]]
+name = ["rst_sync"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+against = "mean"
+
+[[timing.port]]
+name = ["ld_req", "ld_write", "ld_addr*", "ld_wdata*", "fb_state*", "fb_valid", "fpt_valid", "fpt_data*", "start"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+against = "mean"
+
+[[timing.port]]
+name = ["ld_done", "ld_error", "ld_rdata*", "fpt_req", "fpt_index*", "sts_running", "sts_busy"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+against = "mean"
+
+[[timing.port]]
+name = ["dac_word*"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*", "rst_sync", "ld_req", "ld_write", "ld_addr*", "ld_wdata*", "fb_state*", "fb_valid", "fpt_valid", "fpt_data*", "start"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out*", "clk_seq_o", "clk_dac_o", "dac_word*", "ld_done", "ld_error", "ld_rdata*", "fpt_req", "fpt_index*", "sts_running", "sts_busy"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
