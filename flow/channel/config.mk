@@ -1,0 +1,30 @@
+export HOOK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(HOOK_DIR)/common.mk
+
+export DESIGN_NAME = awg_channel
+export DESIGN_NICKNAME = channel
+
+# outline
+export DIE_AREA = 0 0 $(CHANNEL_WIDTH) $(CHANNEL_HEIGHT)
+export CORE_AREA = 0 0 $(CHANNEL_WIDTH) $(CHANNEL_HEIGHT)
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/channel/floorplan.tcl
+export PDN_TCL = $(HOOK_DIR)/channel/pdn.tcl
+export SUPPLY_PIN_LAYER = M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_EXCLUDE = u_clocks.u_divider.* u_clocks.u_reset.*
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/channel/pins.tcl
+export PLACE_DENSITY = 0.70
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

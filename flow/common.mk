@@ -1,0 +1,63 @@
+export PLATFORM = asap7
+
+# channel outline
+# From the first placed trial: 13,270 um2 of cells, taps and macros, plus
+# about 860 um2 expected from the tree, hold and setup repair, is 62% of
+# 22,800 um2, taken at the first estimate's aspect. The width is a multiple
+# of 0.576 um and the height of 4.32 um, so that every copy at the tile keeps
+# its pins on the tile's tracks.
+export CHANNEL_WIDTH = 93.312
+export CHANNEL_HEIGHT = 246.24
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_SLOW_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_VIEWS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# The platform assigns DONT_USE_CELLS after the design settings are read, so
+# this list reaches the flow from the make command line. DFFHQx4 has no scan
+# twin, and SDFH is left free so that repair can size the scan flops.
+FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+# reproducible runs
+export OR_SEED = 42
+export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)/parasitics.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(HOOK_DIR)/keep_wrappers.tcl
+export WRAPPER_CELLS = *.u_buffer *.u_mux *.u_select_inv *.u_icg
+export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export POST_PDN_TCL = $(HOOK_DIR)/supply_pins.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/scan_enable_tree.tcl
+export POST_RESIZE_TCL = $(HOOK_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/post_place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# clock tree (times in ps)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOK_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/post_grt.tcl

@@ -1,0 +1,44 @@
+export HOOK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(HOOK_DIR)/common.mk
+
+export DESIGN_NAME = gittern_tile
+export DESIGN_NICKNAME = tile
+
+# outline
+# Four partitions in a row on a 4.32 um south strip with 11.52 um channels,
+# a north band of 21.6 um and a west column of at least 24 um. The column is
+# widened to the next width that makes the tile a whole number of 5.184 um
+# periods of the M7 keep-free pattern.
+export CHANNEL_GAP = 11.52
+export SOUTH_STRIP = 4.32
+export NORTH_BAND = 21.6
+export WEST_COLUMN := $(shell awk 'BEGIN { rest = 4 * $(CHANNEL_WIDTH) + 3 * $(CHANNEL_GAP); \
+  for (steps = int(24 / 0.576 + 0.999); ; steps++) { width = steps * 0.576; \
+    periods = (width + rest) / 5.184; if (periods - int(periods + 1e-6) < 1e-6) break }; print width }')
+export TILE_WIDTH := $(shell awk 'BEGIN { print $(WEST_COLUMN) + 4 * $(CHANNEL_WIDTH) + 3 * $(CHANNEL_GAP) }')
+export TILE_HEIGHT := $(shell awk 'BEGIN { print $(SOUTH_STRIP) + $(CHANNEL_HEIGHT) + $(NORTH_BAND) }')
+export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/tile/floorplan.tcl
+export PDN_TCL = $(HOOK_DIR)/tile/pdn.tcl
+export SUPPLY_PIN_LAYER = M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan
+# The rst_n pin registers, the reset steps, the divider and the
+# synchronizers stay out of the chains.
+export SCAN_CHAINS = 8
+export SCAN_EXCLUDE = u_clocks.pin_reset_q* u_clocks.u_reset_align.* u_clocks.u_divider.* *_sync.*
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/tile/pins.tcl
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
