@@ -1,0 +1,127 @@
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= $(shell command -v laypnr)
+BUILD ?= build
+FLOW_THREADS ?= 8
+LAYOUT_LEVELS = channel tile
+FLOW_DONT_USE_CELLS := $(shell sed -n "s/^FLOW_DONT_USE_CELLS *= *//p" flow/common.mk)
+
+channel_NETLIST ?= $(BUILD)/channel/synth/1_2_yosys.v
+channel_SDC ?= $(BUILD)/channel/synth/1_2_yosys.sdc
+tile_NETLIST ?= $(BUILD)/tile/synth/1_2_yosys.v
+tile_SDC ?= $(BUILD)/tile/synth/1_2_yosys.sdc
+
+# stage the channel's views come from for the tile
+CHANNEL_VIEW_SOURCE ?= 3_place
+CHANNEL_VIEWS = $(BUILD)/channel/views
+
+results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+
+# floorplan check and pictures, in OpenROAD on the DEF of a stage
+OPENROAD ?= openroad
+CHECK_STAGE ?= 3_place
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+channel_LAYOUT_LEFS = $(LAYOUT_LEFS)
+tile_LAYOUT_LEFS = $(LAYOUT_LEFS) $(CHANNEL_VIEWS)/awg_channel.lef
+channel_PICTURE_WIDTH = 400
+tile_PICTURE_WIDTH = 800
+# OpenROAD-flow-scripts with laypnr in place of openroad, one stage a call
+orfs = $(if $(LAYPNR),,$(error laypnr is not on PATH))$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(abspath $(BUILD)/$(1)/flow) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $($(1)_NETLIST)) \
+  SDC_FILE=$(abspath $($(1)_SDC)) BLOCK_SDC_FILE=$(abspath $($(1)_SDC)) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" \
+  $(if $(filter tile,$(1)),PARTITION_LEFS=$(abspath $(CHANNEL_VIEWS)/awg_channel.lef) \
+    PARTITION_SLOW_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_slow.lib) \
+    PARTITION_FAST_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_fast.lib))
+
+define layout_level
+$(1)_RESULTS = $(call results,$(1))
+$(1)_HOOKS = $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*)
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $(if $(filter tile,$(1)),$(CHANNEL_VIEWS)/awg_channel_fast.lib)
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS)
+	$(call orfs,$(1)) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
+	$(call orfs,$(1)) do-place
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+	$(call orfs,$(1)) do-cts
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+	$(call orfs,$(1)) do-route
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$(call orfs,$(1)) do-finish
+
+# laypnr writes a database that OpenROAD can't read, so the pictures and the
+# floorplan check read a DEF of each stage
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
+	echo 'read_db $$<; write_def $$@' > $$@.tcl
+	$(LAYPNR) -exit -threads $(FLOW_THREADS) $$@.tcl
+
+# the placed DEF where sign-off's early run looks for it
+$(BUILD)/$(1)/place/3_place.def: $$($(1)_RESULTS)/3_place.def
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-clean $(1)-check $(1)-picture
+$(1)-check: $$($(1)_RESULTS)/$(CHECK_STAGE).def
+	python3 scripts/check_floorplan.py --level $(1) --def $$< --views $(CHANNEL_VIEWS)
+
+$(1)-picture: $$($(1)_RESULTS)/$(CHECK_STAGE).def
+	mkdir -p $(BUILD)/$(1)/pictures
+	LAYOUT_LEFS="$$($(1)_LAYOUT_LEFS)" LAYOUT_DEF=$$< LAYOUT_WIDTH=$$($(1)_PICTURE_WIDTH) \
+	  LAYOUT_PNG=$(BUILD)/$(1)/pictures/$(CHECK_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.def
+$(1)-place: $(BUILD)/$(1)/place/3_place.def
+$(1)-cts: $$($(1)_RESULTS)/4_cts.def
+$(1)-route: $$($(1)_RESULTS)/5_route.def
+$(1)-final: $$($(1)_RESULTS)/6_final.def
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)/flow
+
+# one step of the flow by its own target, such as channel-step-do-3_3_place_gp
+$(1)-step-%:
+	$(call orfs,$(1)) $$*
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# channel views
+# One corner a session, and from constraints without set_driving_cell, whose
+# driver would be counted into every arc of the view.
+$(CHANNEL_VIEWS)/awg_channel_fast.lib: $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE).odb
+	cp $< $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE)_view.odb
+	sed '/set_driving_cell/d' $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE).sdc \
+	  > $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE)_view.sdc
+	$(call orfs,channel) ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE)_view CORNERS=slow do-generate_abstract
+	$(call orfs,channel) ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE)_view CORNERS=typical do-generate_abstract
+	$(call orfs,channel) ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE)_view CORNERS=fast do-generate_abstract
+	mkdir -p $(CHANNEL_VIEWS)
+	cp $(channel_RESULTS)/awg_channel.lef $(channel_RESULTS)/awg_channel_slow.lib \
+	  $(channel_RESULTS)/awg_channel_typical.lib $(channel_RESULTS)/awg_channel_fast.lib $(CHANNEL_VIEWS)
+
+.PHONY: channel-views
+channel-views: $(CHANNEL_VIEWS)/awg_channel_fast.lib
+
+# The floorplan check must fail on its bad case, and for the right reasons.
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	mkdir -p $(BUILD)/checks
+	python3 scripts/check_floorplan.py --level channel --def tests/cases/floorplan_rotated_bank.def \
+	  > $(BUILD)/checks/floorplan_case.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^FAIL orientation bank_rotated" $(BUILD)/checks/floorplan_case.log \
+	  && grep -q "^FAIL pin sides" $(BUILD)/checks/floorplan_case.log \
+	  || { cat $(BUILD)/checks/floorplan_case.log; exit 1; }
