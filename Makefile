@@ -28,11 +28,16 @@ divider-phase-fault:
 
 place: channel-place tile-place
 
+# worst slack per clock of a stage against the open items
+slack-%-place: $(BUILD)/%/place/3_place.def
+	python3 scripts/check_flow_slack.py --level $* --stage 3_place \
+	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/3_place_clock_slack.rpt
+
 # the landing checks, in the order of their cost; every one runs, and the
 # last line counts them
 CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xprop-fault \
   synth-channel synth-tile eqcheck-channel eqcheck-tile \
-  channel-place channel-check channel-views tile-place tile-check check-floorplan-case \
+  channel-place slack-channel-place channel-check channel-views tile-place slack-tile-place tile-check check-floorplan-case \
   early-channel early-tile
 
 ci:

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. A run is named by its stage and a number, and its record names the commit it was made from. Slacks are in ps, setup at the slow corner and hold at the fast one, with ideal clocks before the tree. Overflow is the global placement's final figure. Area is the core area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - channel, tile
+     - synthesis
+     - channel 1, tile -21 (synthesis estimate)
+     -
+     -
+     -
+     -
+     -
+     - First synthesis counts
+   * - P1
+     - channel
+     - placement
+     - 20.5 (clk_smp)
+     - 0
+     - -1.4 (clk_smp)
+     - 0.099
+     - not run
+     - 22,977
+     - First placement of both levels
+   * - P1
+     - tile
+     - placement
+     - -294.7 (clk_smp, scan_out ports only)
+     - not read
+     - 5.9 (clk_seq)
+     - 0.099
+     - not run
+     - 118,514
+     - First placement of both levels

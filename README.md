@@ -1,0 +1,57 @@
+# Gittern-AWG
+
+Gittern-AWG is the real-time waveform sequencer tile of a quantum-control arbitrary waveform generator, in ASAP7 at a 1.5 GHz sample clock. A tile holds four copies of a hardened channel partition (`awg_channel`) and the shared top logic (`gittern_tile`). Each channel runs a command sequencer over a 256-entry command table, plays four pulse generators from four 256x128 waveform banks with their own NCOs, and sends two 16-bit samples per clk_smp cycle to its DAC as 128-bit words on clk_dac. The top holds the AHB-Lite slave that loads every memory, the shared frequency and phase table, the feedback router, the timebase and the reset pipeline that aligns all nine clock dividers.
+
+![placed tile](runs/pictures/tile_place.png)
+
+The design is **not signed off**. It is placed at full size at both levels; the clock tree, routing and the full sign-off run are still open.
+
+## Targets and results
+
+Figures come from commit shown by `git log -1 -- README.md` and its runs (see `runs/`).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| channel clocks at SS, placed, ideal clocks | setup slack >= 0 | clk_smp +20.5 ps, clk_seq +140.1 ps, clk_dac +454.2 ps | P1 |
+| tile clocks at SS, placed, ideal clocks | setup slack >= 0 | -294.7 ps at scan_out ports only, register paths positive | P1 |
+| throughput | >= 2.0 samples per clk_smp cycle | 2.000 | bench run workload |
+| feedback latency | <= 18 clk_seq cycles | 16 | bench run feedback |
+| channel cells (synthesized) | planned 68,000, ceiling 136,000 | 42,705 at NUM_GEN 4 | S1 |
+| top own cells (synthesized) | planned 28,000, ceiling 56,000 | 2,841 | S1 |
+| SLVT share | <= 32% | 17.9% channel (synthesis), 0.2% top | S1 |
+| partition utilization | 62% at RTL freeze | 57.8% placed, before the tree | P1 |
+| channel width between partitions | <= 12 um | 11.52 um | P1 |
+| tile outline | about 1.6:1, long edge south | 435.456 x 272.16 um (1.60) | P1 |
+| M7 reserved for the chip | one third of the tracks | 2,268 of 6,804 | P1 |
+| divider phase | all nine in phase | pass on RTL | divider-phase simulation |
+| setup, hold, skew, insertion delay, IR drop, DRC, LVS | see the limits | not yet run | |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/`), the RTL of both levels, the self-checking testbench and reference model, constraints by level and mode, synthesis, and placement of both levels with scan chains.
+
+Open: the clock trees and routing, the full sign-off run of both levels in both modes, the RTL freeze with its final outline, and the flat timing, clock report, scan flush and IR scripts. Open sign-off items are listed in `signoff/pending`.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the testbench, mutants and sign-off's design checks at both levels, the divider-phase and four-state reset simulations, synthesis and an equivalence proof of each level, placement of the channel and the tile at full size, the project's floorplan and scan check, and `signoff run --early` on both placed levels. Other targets: `make synth`, `make place`, `make channel-cts`, `make signoff` (the whole sign-off of each level, outside CI).
+
+The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools that the build calls, and which step each one runs, are described in `tools/README.rst`.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench, reference model, SRAM simulation models |
+| `tests/` | own simulations and their bad cases |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, scan and placement scripts |
+| `tools/` | tool-specific scripts and make includes |
+| `signoff/` | sign-off configurations, limits and open items |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | run table and records |
