@@ -4,13 +4,16 @@ source [file join [file dirname [info script]] channel_func.sdc]
 # Sign-off times clk_seq and clk_dac from their _i ports with no source latency, while in the tile they arrive
 # after the divider, the _o port and the top's stub. Once the tree is built, the flow repairs against both: each
 # divided clock's source latency spans from 0 to the clock arrival at its _o port. The stub is left to flat timing.
+# With several corners loaded the timer reports arrivals one scene at a time, so the latest is taken over all.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
   foreach {clock port} {clk_seq clk_seq_o clk_dac clk_dac_o} {
-    with_output_to_variable arrival [list report_arrival [get_ports $port]]
     set late {}
-    foreach {line high} [regexp -all -inline "\\($port \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $arrival] {
-      lappend late $high
+    foreach scene [get_scenes] {
+      with_output_to_variable arrival [list report_arrival -scene $scene [get_ports $port]]
+      foreach {line high} [regexp -all -inline "\\($port \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $arrival] {
+        lappend late $high
+      }
     }
     if {![llength $late]} {
       error "no rising clock arrival at $port"

@@ -64,8 +64,17 @@ set outside [at_mean_arrival clk_dac]
 set_output_delay {*}$outside -max 1000 [get_ports {dac_word[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dac_word[*]}]
 
-# The chain outputs carry nothing in this mode. Rather than being excepted, they get a loose clk_smp budget of
-# 100 ps outside, which every chain end meets.
-set outside [at_mean_arrival clk_smp]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# chain outputs
+# Every chain ends on a functional register on clk_smp, clk_seq or clk_dac. The ports belong to scan_clk, which runs
+# only while the chains shift, so in this mode no clock samples them. They are timed against the tester's strobe
+# instead, a virtual clock of the shift period, with half of it outside as in shift.
+create_clock -name scan_strobe -period 10000
+set_clock_uncertainty -setup 150 [get_clocks scan_strobe]
+set_clock_uncertainty -hold 8 [get_clocks scan_strobe]
+set_output_delay -clock scan_strobe -max 5000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_strobe -min 0 [get_ports {scan_out[*]}]
+
+# The strobe has no phase relation to the partition's clocks, so each path into it is bounded by one shift period
+# and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -to [get_clocks scan_strobe]
+set_false_path -hold -to [get_clocks scan_strobe]

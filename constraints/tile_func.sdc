@@ -94,8 +94,18 @@ set_max_delay 1333 -ignore_clock_latency -from [get_clocks clk_seq] -to [get_clo
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_seq]
 set_false_path -hold -from [get_clocks clk_seq] -to [get_clocks hclk]
 
-# The chain outputs carry nothing in this mode. Rather than being excepted, they get a loose clk_smp budget of
-# 100 ps outside, which every chain end meets.
-set outside [at_mean_arrival clk_smp]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# chain outputs
+# Every chain ends on a functional register, in the partitions on clk_smp, clk_seq or clk_dac, and each partition's
+# scan_out pins drive their ports directly. The ports belong to scan_clk, which the tester runs only while the chains
+# shift, so in this mode no clock samples them. They are timed against the tester's strobe instead, a virtual clock
+# of the shift period, with half of it outside as in shift.
+create_clock -name scan_strobe -period 10000
+set_clock_uncertainty -setup 150 [get_clocks scan_strobe]
+set_clock_uncertainty -hold 8 [get_clocks scan_strobe]
+set_output_delay -clock scan_strobe -max 5000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_strobe -min 0 [get_ports {scan_out[*]}]
+
+# The strobe has no phase relation to the tile's clocks, so each path into it is bounded by one shift period and
+# has no hold check.
+set_max_delay 10000 -ignore_clock_latency -to [get_clocks scan_strobe]
+set_false_path -hold -to [get_clocks scan_strobe]

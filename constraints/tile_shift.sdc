@@ -19,6 +19,24 @@ set_case_analysis 1 [get_ports {scan_mode scan_en}]
 # The functional clocks are stopped while the chains shift.
 set_case_analysis 0 [get_ports {clk_smp hclk}]
 
+# partition loop-back
+# The timing view keeps clk_seq_i and clk_dac_i as clock pins with arcs of their own. In this mode they carry the
+# partition's dividers, which run on scan_clk, from the _o pins through the top's stub, so each gets a copy of
+# scan_clk traced along that way. Every edge of the divided waveform is a scan_clk edge, and the copy keeps the
+# scan_clk period.
+foreach channel {0 1 2 3} {
+  create_generated_clock -name scan_seq_ch$channel -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_pins u_channel_$channel/clk_seq_i]
+  create_generated_clock -name scan_dac_ch$channel -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_pins u_channel_$channel/clk_dac_i]
+}
+set_clock_uncertainty -setup 150 [get_clocks {scan_seq_ch* scan_dac_ch*}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_seq_ch* scan_dac_ch*}]
+
+# Inside each partition scan_mode selects scan_clk at every root mux, so the copies clock no register there and
+# every view arc on them is false in this mode. Each copy is exclusive with scan_clk and with every other copy.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks scan_seq_ch0] -group [get_clocks scan_dac_ch0] -group [get_clocks scan_seq_ch1] -group [get_clocks scan_dac_ch1] \
+  -group [get_clocks scan_seq_ch2] -group [get_clocks scan_dac_ch2] -group [get_clocks scan_seq_ch3] -group [get_clocks scan_dac_ch3]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -55,8 +55,8 @@ against = "mean"
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.1]
-against = "mean"
+output_ns = [0.0, 5.0]
+against = "pin"
 
 [[timing.port]]
 name = ["scan_in*", "rst_sync", "ld_req", "ld_write", "ld_addr*", "ld_wdata*", "fb_state*", "fb_valid", "fpt_valid", "fpt_data*", "start"]

@@ -46,7 +46,8 @@ output_ns = [0.0, 0.667]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 5.0]
+against = "pin"
 
 [[timing.port]]
 name = ["scan_in*", "rst_n", "fb_state*", "fb_valid", "start_strobe", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hready", "hwdata*"]
