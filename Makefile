@@ -28,6 +28,13 @@ divider-phase-fault:
 
 place: channel-place tile-place
 
+# SLVT share of each placed level, and the check on a case over the limit
+slvt-%: $(BUILD)/%/place/3_place.def
+	python3 scripts/check_slvt.py --def $<
+
+slvt-case:
+	! python3 scripts/check_slvt.py --def tests/cases/slvt_heavy.def
+
 # worst slack per clock of a stage against the open items
 slack-%-place: $(BUILD)/%/place/3_place.def
 	python3 scripts/check_flow_slack.py --level $* --stage 3_place \
@@ -37,7 +44,7 @@ slack-%-place: $(BUILD)/%/place/3_place.def
 # last line counts them
 CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xprop-fault \
   synth-channel synth-tile eqcheck-channel eqcheck-tile \
-  channel-place slack-channel-place channel-check channel-views tile-place slack-tile-place tile-check check-floorplan-case \
+  channel-place slack-channel-place channel-check channel-views tile-place slack-tile-place tile-check check-floorplan-case slvt-channel slvt-tile slvt-case \
   early-channel early-tile
 
 ci:
