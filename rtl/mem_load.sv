@@ -130,9 +130,14 @@ module mem_load (
   assign old_word = target_table ? {64'd0, table_read_data} : bank_read_data[target_bank];
 
   always_comb begin
-    old_lane = old_word[32 * target_lane +: 32];
+    old_lane = '0;
     new_word = old_word;
-    new_word[32 * target_lane +: 32] = target_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (target_lane == 2'(lane)) begin
+        old_lane = old_word[32 * lane +: 32];
+        new_word[32 * lane +: 32] = target_data;
+      end
+    end
   end
 
   // memory ports, read in the first step and write back in the second

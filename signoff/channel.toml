@@ -32,43 +32,36 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 name = ["rst_sync"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
-against = "mean"
 
 [[timing.port]]
 name = ["ld_req", "ld_write", "ld_addr*", "ld_wdata*", "fb_state*", "fb_valid", "fpt_valid", "fpt_data*", "start"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
-against = "mean"
 
 [[timing.port]]
 name = ["ld_done", "ld_error", "ld_rdata*", "fpt_req", "fpt_index*", "sts_running", "sts_busy"]
 modes = ["func"]
 output_ns = [0.0, 0.6]
-against = "mean"
 
 [[timing.port]]
 name = ["dac_word*"]
 modes = ["func"]
 output_ns = [0.0, 1.0]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
-against = "pin"
 
 [[timing.port]]
 name = ["scan_in*", "rst_sync", "ld_req", "ld_write", "ld_addr*", "ld_wdata*", "fb_state*", "fb_valid", "fpt_valid", "fpt_data*", "start"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_out*", "clk_seq_o", "clk_dac_o", "dac_word*", "ld_done", "ld_error", "ld_rdata*", "fpt_req", "fpt_index*", "sts_running", "sts_busy"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
-against = "mean"
 
 [[timing.port]]
 name = "*"

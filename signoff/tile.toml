@@ -47,7 +47,6 @@ output_ns = [0.0, 0.667]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
-against = "pin"
 
 [[timing.port]]
 name = ["scan_in*", "rst_n", "fb_state*", "fb_valid", "start_strobe", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hready", "hwdata*"]
