@@ -5,7 +5,7 @@ all: place
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # function checks of sign-off on the sources
 bench-%:
@@ -40,10 +40,18 @@ slack-%-place: $(BUILD)/%/place/3_place.def
 	python3 scripts/check_flow_slack.py --level $* --stage 3_place \
 	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/3_place_clock_slack.rpt
 
+slack-%-cts: $(BUILD)/%/flow/results/asap7/%/base/4_cts.def
+	python3 scripts/check_flow_slack.py --level $* --stage 4_cts \
+	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/4_cts_clock_slack.rpt
+
+slack-%-route: $(BUILD)/%/flow/results/asap7/%/base/5_route.def
+	python3 scripts/check_flow_slack.py --level $* --stage 5_route \
+	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_clock_slack.rpt
+
 # the landing checks, in the order of their cost; every one runs, and the
 # last line counts them
 CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xprop-fault \
-  synth-channel synth-tile eqcheck-channel eqcheck-tile \
+  synth-channel synth-tile equiv-channel equiv-tile equiv-fault \
   channel-place slack-channel-place channel-check channel-views tile-place slack-tile-place tile-check check-floorplan-case slvt-channel slvt-tile slvt-case \
   early-channel early-tile
 

@@ -1,0 +1,52 @@
+#!/bin/bash
+# usage: tools/xprop.sh OUT_DIR [TILE_NETLIST CHANNEL_NETLIST]
+set -euo pipefail
+out=$1
+tile_netlist=${2:-}
+channel_netlist=${3:-}
+threads=${XPROP_THREADS:-4}
+seed=${XPROP_SEED:-1}
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+groups=(asap7sc7p5t_SIMPLE_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_AO_RVT_TT_201020
+  asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101)
+
+mkdir -p "$out"
+list=$out/files.f
+: > "$list"
+
+# design
+if [ -n "$tile_netlist" ]; then
+  for netlist in "$tile_netlist" "$channel_netlist"; do
+    [ -f "$netlist" ] || { echo "xprop: missing netlist $netlist"; exit 1; }
+    echo "$netlist" >> "$list"
+  done
+else
+  python3 -c "import json; print('\n'.join(json.load(open('designs/tile.json'))['files']))" >> "$list"
+fi
+echo tests/xprop_tb.sv >> "$list"
+printf '%s\n' tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv >> "$list"
+
+# kit cells
+# The kit has models of the regular-threshold cells only. The low and super-low threshold cells that synthesis
+# picks have the same functions, so renamed copies of the models are written into the build folder.
+for group in "${groups[@]}"; do
+  [ -f "$stdcell/$group.v" ] || { echo "xprop: missing kit model $stdcell/$group.v"; exit 1; }
+  echo "-v $stdcell/$group.v" >> "$list"
+  if [ -n "$tile_netlist" ]; then
+    for flavor in L SL; do
+      awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' "$stdcell/$group.v" \
+        | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" > "$out/${group}_$flavor.v"
+      echo "-v $out/${group}_$flavor.v" >> "$list"
+    done
+  fi
+done
+
+status=0
+poppy sim -f "$list" --top xprop_tb --seed "$seed" --threads "$threads" --build-threads "$threads" \
+  -nospecify --cache "$out/cache" > "$out/run.log" 2>&1 || status=$?
+grep -iE "xprop|error" "$out/run.log" | head -n 20 || true
+if [ "$status" -ne 0 ] || ! grep -q "^XPROP PASS" "$out/run.log"; then
+  echo "xprop: FAIL (exit $status), see $out/run.log"
+  exit 1
+fi
+echo "xprop: PASS"
