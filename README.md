@@ -23,14 +23,28 @@ Figures come from commit shown by `git log -1 -- README.md` and its runs (see `r
 | channel width between partitions | <= 12 um | 11.52 um | P1 |
 | tile outline | about 1.6:1, long edge south | 435.456 x 272.16 um (1.60) | P1 |
 | M7 reserved for the chip | one third of the tracks | 2,268 of 6,804 | P1 |
-| divider phase | all nine in phase | pass on RTL | divider-phase simulation |
+| divider phase | all nine in phase | pass on RTL, after two releases and a scan shift | divider-phase simulation |
+| testbench at both levels | every run passes | 10 of 10 runs pass, 6.3 s of simulation | sign-off bench check |
+| mutants | 26 of 30, and 14 of 20 in control logic | pass at the tile | sign-off mutants check, commit 89c1b05 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches (tile) | sign-off coverage check, before the last bench additions |
+| equivalence, synthesized netlist to RTL | proved | channel and tile proved (channel with scan_mode held at 0) | equivalence job |
+| four-state reset | no control output unknown after reset | pass on RTL and synthesized netlists | four-state reset check |
 | setup, hold, skew, insertion delay, IR drop, DRC, LVS | see the limits | not yet run | |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL of both levels, the self-checking testbench and reference model, constraints by level and mode, synthesis, and placement of both levels with scan chains.
+Closed: the specification (`doc/`), the RTL of both levels, the self-checking testbench and reference model with mutants, constraints by level and mode, synthesis with an equivalence proof, and placement of both levels with scan chains. Both placed levels pass `signoff run --early` (lock, sdc, constrained, exceptions, taps).
 
 Open: the clock trees and routing, the full sign-off run of both levels in both modes, the RTL freeze with its final outline, and the flat timing, clock report, scan flush and IR scripts. Open sign-off items are listed in `signoff/pending`.
+
+Known weaknesses, not yet answered by a test or a fix:
+
+- The divided clocks of a partition arrive about 480 ps after its clk_smp pin with the stock clock tree, far later than the plan's early divider tap, so the clk_smp and divided-clock crossings do not close after the tree. The project's own clock structure is being written and is not in the flow yet.
+- The equivalence proof of the channel holds scan_mode at 0; with scan_mode free no relation between the registers was found within an hour.
+- The load bridge clears its acknowledge on the sample reset. If the sample side answers less than about one hclk period before its reset, the transfer may end with ERROR although the write took place, which the interface allows only as "may or may not have been written" for an unanswered transfer. The bench cannot provoke this at the pins.
+- In the tile's shift mode, each partition's divided-clock input gets a copy of scan_clk that is logically exclusive with scan_clk. The exclusion rests on one timing run that found no register reached through those inputs with scan_mode at 1; there is no committed proof yet.
+- Mutant survivors left at the tile: a phase lane bit next to a sine-index boundary, the start register's reset while the channels are in reset, two clock-gate enables and a generator valid flag's reset value.
+- The bench's newest checks (ID.ready timing, STATUS command address) have not yet been seen to fail on a deliberately broken copy.
 
 ## Use
 
