@@ -1,25 +1,22 @@
 source [file join [file dirname [info script]] channel_func.sdc]
 
 # divided-clock source latency
-# Sign-off times clk_seq and clk_dac from their _i ports with no source latency, while in the tile they arrive
-# after the divider, the _o port and the top's stub. Once the tree is built, the flow repairs against both: each
-# divided clock's source latency spans from 0 to the clock arrival at its _o port. The stub is left to flat timing.
-# With several corners loaded the timer reports arrivals one scene at a time, so the latest is taken over all.
+# Sign-off times clk_seq and clk_dac from their _i ports alone, while in the tile they arrive after the divider
+# tap, the divider, the _o port and the top's stub. Once the tree is built, each divided clock gets the clock
+# arrival at its _o port plus the stub as one source latency, early and late alike, so that the crossings among
+# the three clocks keep their real offset and port paths are charged no window. The arrival is taken midway
+# between early and late, as port budgets take the mean. The session holds one set of constraints for both
+# corners, so the value is the slow corner's, where setup is judged. At the fast corner the divided clocks are
+# then timed later than they arrive, which repairs hold into them with margin.
+set loop_stub 1.0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
   foreach {clock port} {clk_seq clk_seq_o clk_dac clk_dac_o} {
-    set late {}
-    foreach scene [get_scenes] {
-      with_output_to_variable arrival [list report_arrival -scene $scene [get_ports $port]]
-      foreach {line high} [regexp -all -inline "\\($port \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $arrival] {
-        lappend late $high
-      }
-    }
-    if {![llength $late]} {
+    with_output_to_variable arrival [list report_arrival -scene slow [get_ports $port]]
+    if {![regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
       error "no rising clock arrival at $port"
     }
-    set_clock_latency -source -early 0 [get_clocks $clock]
-    set_clock_latency -source -late [tcl::mathfunc::max {*}$late] [get_clocks $clock]
+    set_clock_latency -source [expr {($early + $late) / 2 + $loop_stub}] [get_clocks $clock]
   }
 }
 

@@ -54,10 +54,18 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # clock tree (times in ps)
+# Delays at the sample and DAC roots put the divided sinks CLOCK_DIVIDED_OFFSET after the sample sinks, and
+# the dividers hang CLOCK_TAP_BUFFERS cells below the sample root mux.
+export PRE_CTS_TCL = $(HOOK_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOK_DIR)/post_cts.tcl
+export CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_TAP_BUFFERS = 1
+export CLOCK_DIVIDED_OFFSET = 115
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/post_route.tcl

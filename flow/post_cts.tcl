@@ -1,3 +1,6 @@
+# clock-generation chain and root delays, on the built trees
+source $::env(HOOK_DIR)/clock_taps.tcl
+
 # Port budgets follow the built tree, so the constraints are read again with
 # propagated clocks before setup and hold are repaired.
 set ::clock_tree_built 1
@@ -10,3 +13,4 @@ estimate_parasitics -placement
 
 source $::env(HOOK_DIR)/report_timing.tcl
 report_clock_slacks 4_cts
+report_clock_arrivals 4_cts $::env(CLOCK_DOMAINS)
