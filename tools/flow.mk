@@ -11,7 +11,7 @@ tile_NETLIST ?= $(BUILD)/tile/synth/1_2_yosys.v
 tile_SDC ?= $(BUILD)/tile/synth/1_2_yosys.sdc
 
 # stage the channel's views come from for the tile
-CHANNEL_VIEW_SOURCE ?= 3_place
+CHANNEL_VIEW_SOURCE ?= 5_route
 CHANNEL_VIEWS = $(BUILD)/channel/views
 
 results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
@@ -27,6 +27,10 @@ channel_LAYOUT_LEFS = $(LAYOUT_LEFS)
 tile_LAYOUT_LEFS = $(LAYOUT_LEFS) $(CHANNEL_VIEWS)/awg_channel.lef
 channel_PICTURE_WIDTH = 400
 tile_PICTURE_WIDTH = 800
+# The tree builder would otherwise delay the divided trees to meet the sample tree, not knowing that they
+# arrive through the top's loop.
+CTS_TOOL_ARGS ?= -no_tree_balance
+
 # OpenROAD-flow-scripts with laypnr in place of openroad, one stage a call
 orfs = $(if $(LAYPNR),,$(error laypnr is not on PATH))$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -34,14 +38,18 @@ orfs = $(if $(LAYPNR),,$(error laypnr is not on PATH))$(MAKE) --no-print-directo
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $($(1)_NETLIST)) \
   SDC_FILE=$(abspath $($(1)_SDC)) BLOCK_SDC_FILE=$(abspath $($(1)_SDC)) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   $(if $(filter tile,$(1)),PARTITION_LEFS=$(abspath $(CHANNEL_VIEWS)/awg_channel.lef) \
     PARTITION_SLOW_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_slow.lib) \
     PARTITION_FAST_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_fast.lib))
 
+# hooks by the stage that first reads them
+CTS_HOOKS = flow/clock_tree.tcl flow/clock_taps.tcl flow/clock_report.tcl flow/post_cts.tcl
+ROUTE_HOOKS = flow/post_grt.tcl flow/post_route.tcl
+
 define layout_level
 $(1)_RESULTS = $(call results,$(1))
-$(1)_HOOKS = $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*)
+$(1)_HOOKS = $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/*.tcl flow/*.mk flow/$(1)/*))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $(if $(filter tile,$(1)),$(CHANNEL_VIEWS)/awg_channel_fast.lib)
 	mkdir -p $$($(1)_RESULTS)
@@ -55,10 +63,10 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS)
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
 	$(call orfs,$(1)) do-place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(call orfs,$(1)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(call orfs,$(1)) do-route
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
