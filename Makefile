@@ -52,7 +52,7 @@ slack-%-route: $(BUILD)/%/flow/results/asap7/%/base/5_route.def
 # last line counts them
 CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xprop-fault \
   synth-channel synth-tile equiv-channel equiv-tile equiv-fault \
-  channel-place slack-channel-place channel-check channel-views tile-place slack-tile-place tile-check check-floorplan-case slvt-channel slvt-tile slvt-case \
+  channel-place slack-channel-place channel-check slack-channel-cts slack-channel-route channel-views tile-place slack-tile-place tile-check check-floorplan-case slvt-channel slvt-tile slvt-case \
   early-channel early-tile
 
 ci:
