@@ -40,19 +40,24 @@ slack-%-place: $(BUILD)/%/place/3_place.def
 	python3 scripts/check_flow_slack.py --level $* --stage 3_place \
 	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/3_place_clock_slack.rpt
 
-slack-%-cts: $(BUILD)/%/flow/results/asap7/%/base/4_cts.def
+slack-%-cts: %-cts
 	python3 scripts/check_flow_slack.py --level $* --stage 4_cts \
 	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/4_cts_clock_slack.rpt
 
-slack-%-route: $(BUILD)/%/flow/results/asap7/%/base/5_route.def
+slack-%-route: %-route
 	python3 scripts/check_flow_slack.py --level $* --stage 5_route \
 	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_clock_slack.rpt
+
+# router DRC markers after detailed routing; the report must exist and be empty
+drc-%-route: %-route
+	test -f $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_drc.rpt
+	test ! -s $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_drc.rpt
 
 # the landing checks, in the order of their cost; every one runs, and the
 # last line counts them
 CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xprop-fault \
   synth-channel synth-tile equiv-channel equiv-tile equiv-fault \
-  channel-place slack-channel-place channel-check slack-channel-cts slack-channel-route channel-views tile-place slack-tile-place tile-check check-floorplan-case slvt-channel slvt-tile slvt-case \
+  channel-place slack-channel-place channel-check slack-channel-cts slack-channel-route drc-channel-route channel-views tile-place slack-tile-place tile-check check-floorplan-case slvt-channel slvt-tile slvt-case \
   early-channel early-tile
 
 ci:
