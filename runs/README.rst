@@ -46,3 +46,13 @@ Each run that decided something has a record beside this table. A run is named b
      - not run
      - 118,514
      - First placement of both levels
+   * - R1
+     - channel
+     - detailed routing
+     - 3.4 (clk_seq)
+     - not read
+     - -25.4 (clk_seq), -83.6 (scan_clk)
+     - 7 edges, all with free tracks
+     - 0
+     - 22,977
+     - First routing of the channel with its own clock structure

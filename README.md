@@ -4,7 +4,7 @@ Gittern-AWG is the real-time waveform sequencer tile of a quantum-control arbitr
 
 ![placed tile](runs/pictures/tile_place.png)
 
-The design is **not signed off**. It is placed at full size at both levels; the clock tree, routing and the full sign-off run are still open.
+The design is **not signed off**. Both levels are placed at full size, and the channel is routed with no router DRC and positive setup; hold after routing, the tile's clock tree and routing, and the full sign-off run are still open.
 
 ## Targets and results
 
@@ -13,6 +13,9 @@ Figures come from commit shown by `git log -1 -- README.md` and its runs (see `r
 | target | limit | measured | run |
 |---|---|---|---|
 | channel clocks at SS, placed, ideal clocks | setup slack >= 0 | clk_smp +20.5 ps, clk_seq +140.1 ps, clk_dac +454.2 ps | P1 |
+| channel after detailed routing, extracted, flow timing | setup and hold slack >= 0 | setup: clk_smp +39.2, clk_seq +3.4, clk_dac +64.0 ps; hold at FF: -17.3, -25.4, -1.1 ps (open) | R1 |
+| channel router DRC | 0 | 0 | R1 |
+| clk_seq skew in the partition | <= 60 ps | 66 ps (open) | R1 |
 | tile clocks at SS, placed, ideal clocks | setup slack >= 0 | -294.7 ps at scan_out ports only, register paths positive | P1 |
 | throughput | >= 2.0 samples per clk_smp cycle | 2.000 | bench run workload |
 | feedback latency | <= 18 clk_seq cycles | 16 | bench run feedback |
@@ -35,11 +38,11 @@ Figures come from commit shown by `git log -1 -- README.md` and its runs (see `r
 
 Closed: the specification (`doc/`), the RTL of both levels, the self-checking testbench and reference model with mutants, constraints by level and mode, synthesis with an equivalence proof, and placement of both levels with scan chains. Both placed levels pass `signoff run --early` (lock, sdc, constrained, exceptions, taps).
 
-Open: the clock trees and routing, the full sign-off run of both levels in both modes, the RTL freeze with its final outline, and the flat timing, clock report, scan flush and IR scripts. Open sign-off items are listed in `signoff/pending`.
+Open: hold repair after routing, the tile's clock tree and routing, the insertion delay targets, the full sign-off run of both levels in both modes, the RTL freeze with its final outline, and the flat timing, clock report, scan flush and IR scripts. Open sign-off items are listed in `signoff/pending`.
 
 Known weaknesses, not yet answered by a test or a fix:
 
-- The divided clocks of a partition arrive about 480 ps after its clk_smp pin with the stock clock tree, far later than the plan's early divider tap, so the clk_smp and divided-clock crossings do not close after the tree. The project's own clock structure is being written and is not in the flow yet.
+- The channel's own clock structure (run R1) puts the divider on an early tap, but the sequencer tree takes 370 to 400 ps from its mux, so insertion is far from the 400/515 ps budgets, the reset steps are about 100 ps apart, and the source latency in the flow constraints is the tree estimate, not the routed arrival.
 - The equivalence proof of the channel holds scan_mode at 0; with scan_mode free no relation between the registers was found within an hour.
 - The load bridge clears its acknowledge on the sample reset. If the sample side answers less than about one hclk period before its reset, the transfer may end with ERROR although the write took place, which the interface allows only as "may or may not have been written" for an unanswered transfer. The bench cannot provoke this at the pins.
 - In the tile's shift mode, each partition's divided-clock input gets a copy of scan_clk that is logically exclusive with scan_clk. The exclusion rests on one timing run that found no register reached through those inputs with scan_mode at 1; there is no committed proof yet.
