@@ -56,3 +56,13 @@ Each run that decided something has a record beside this table. A run is named b
      - 0
      - 22,977
      - First routing of the channel with its own clock structure
+   * - P2
+     - tile
+     - placement, with the routed channel's views
+     - 254.5 (clk_smp)
+     - 0
+     - every clock positive
+     - not read
+     - not run
+     - 118,514
+     - this table; a clean checkout of commit ae1456f, which also gave R1's figures again

@@ -8,7 +8,7 @@ The design is **not signed off**. Both levels are placed at full size, and the c
 
 ## Targets and results
 
-Figures come from commit shown by `git log -1 -- README.md` and its runs (see `runs/`).
+Figures come from the runs named in the last column (see `runs/`); P2 and R1 were repeated from a clean checkout of commit ae1456f with the same results.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -16,7 +16,7 @@ Figures come from commit shown by `git log -1 -- README.md` and its runs (see `r
 | channel after detailed routing, extracted, flow timing | setup and hold slack >= 0 | setup: clk_smp +39.2, clk_seq +3.4, clk_dac +64.0 ps; hold at FF: -17.3, -25.4, -1.1 ps (open) | R1 |
 | channel router DRC | 0 | 0 | R1 |
 | clk_seq skew in the partition | <= 60 ps | 66 ps (open) | R1 |
-| tile clocks at SS, placed, ideal clocks | setup slack >= 0 | -294.7 ps at scan_out ports only, register paths positive | P1 |
+| tile clocks at SS, placed with the routed channel's views, ideal clocks | setup slack >= 0 | clk_smp +254.5, clk_seq +371.9, hclk +264.6 ps; every clock positive | P2 |
 | throughput | >= 2.0 samples per clk_smp cycle | 2.000 | bench run workload |
 | feedback latency | <= 18 clk_seq cycles | 16 | bench run feedback |
 | channel cells (synthesized) | planned 68,000, ceiling 136,000 | 42,705 at NUM_GEN 4 | S1 |
