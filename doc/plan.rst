@@ -488,7 +488,7 @@ Routing layers and the M7 reservation
 
 Partitions route on M1 to M6 and carry their supply pins on M6 straps. The top routes on M1 to M7. Over a partition the top can use only M7, which runs north to south.
 
-The chip reserves a third of the M7 tracks over the tile for its buses to the readout tile. M7 has a pitch of 64 nm, which gives 7,343 tracks across 470 um. The floorplan script blocks the first 20 tracks (1.28 um) of every 60 (3.84 um), from the west edge, by M7 routing blockages, 123 blockages with 2,460 tracks in all. Every 3.84 um of the tile then reserves exactly a third of its tracks for the chip. The top's M7 straps use at most 10 tracks of each free gap, which leaves at least 30 tracks of every 60, about 3,670 across the tile, for signals.
+The chip reserves a third of the M7 tracks over the tile for its buses to the readout tile. M7 has a pitch of 64 nm, which gives 6,804 tracks across the 435.456 um of the tile. The floorplan script blocks the first 27 tracks (1.728 um) of every 81 (5.184 um), from the west edge, by M7 routing blockages, 84 blockages with 2,268 tracks in all. Every 5.184 um of the tile then reserves exactly a third of its tracks for the chip. The top's M7 supply straps come in pairs every 10.368 um in the free part of the pattern, which leaves the rest of each gap for signals.
 
 In this floorplan the DAC words leave the partitions' south edges straight into the south strip, and the feedback broadcast runs in the north band, so neither needs M7. If every DAC bit and every broadcast wire ran on M7 over its own partition, a partition's 1,578 tracks would keep 789 for signals, against 128 + 33 = 161 wires, about a fifth.
 
