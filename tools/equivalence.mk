@@ -22,6 +22,14 @@ equiv-fault: $(call eqcheck_synth,tile)/1_2_yosys.v tools/eqcheck.sh tools/eqche
 	EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET=$(EQCHECK_BUDGET) \
 	tools/equivalence_fault.sh $(EQCHECK_BUILD)/fault $< $(call eqcheck_synth,tile)/hints
 
+# the last netlist of the flow, with its scan chains, against the RTL
+define equiv_final
+equiv-$(1)-final: $(call results,$(1))/6_final.odb
+	$(MAKE) --no-print-directory equiv-$(1) EQCHECK_NETLIST=$(call results,$(1))/6_final.v EQCHECK_SCAN=1 \
+	  EQCHECK_BUILD=$(EQCHECK_BUILD)/final
+endef
+$(foreach level,channel tile,$(eval $(call equiv_final,$(level))))
+
 equiv: equiv-channel equiv-tile
 
-.PHONY: equiv equiv-channel equiv-tile equiv-fault
+.PHONY: equiv equiv-channel equiv-tile equiv-fault equiv-channel-final equiv-tile-final

@@ -30,6 +30,9 @@ tile_PICTURE_WIDTH = 800
 # The tree builder would otherwise delay the divided trees to meet the sample tree, not knowing that they
 # arrive through the top's loop.
 CTS_TOOL_ARGS ?= -no_tree_balance
+# At the tile the partitions' pins are delayed by hand after the tree, so their insertion inside is not balanced.
+channel_CTS_TOOL_ARGS = $(CTS_TOOL_ARGS)
+tile_CTS_TOOL_ARGS = $(CTS_TOOL_ARGS) -no_insertion_delay
 
 # OpenROAD-flow-scripts with laypnr in place of openroad, one stage a call
 orfs = $(if $(LAYPNR),,$(error laypnr is not on PATH))$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -38,18 +41,21 @@ orfs = $(if $(LAYPNR),,$(error laypnr is not on PATH))$(MAKE) --no-print-directo
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $($(1)_NETLIST)) \
   SDC_FILE=$(abspath $($(1)_SDC)) BLOCK_SDC_FILE=$(abspath $($(1)_SDC)) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" CTS_TOOL_ARGS="$($(1)_CTS_TOOL_ARGS)" \
   $(if $(filter tile,$(1)),PARTITION_LEFS=$(abspath $(CHANNEL_VIEWS)/awg_channel.lef) \
     PARTITION_SLOW_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_slow.lib) \
     PARTITION_FAST_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_fast.lib))
 
 # hooks by the stage that first reads them
-CTS_HOOKS = flow/clock_tree.tcl flow/clock_taps.tcl flow/clock_report.tcl flow/post_cts.tcl
+CTS_HOOKS = flow/clock_tree.tcl flow/clock_procs.tcl flow/clock_report.tcl flow/post_cts.tcl
+channel_CTS_HOOKS = $(CTS_HOOKS) flow/clock_taps.tcl
+tile_CTS_HOOKS = $(CTS_HOOKS) flow/tile/clock_taps.tcl
 ROUTE_HOOKS = flow/post_grt.tcl flow/post_route.tcl
+ECO_HOOKS = tools/eco_route.tcl
 
 define layout_level
 $(1)_RESULTS = $(call results,$(1))
-$(1)_HOOKS = $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/*.tcl flow/*.mk flow/$(1)/*))
+$(1)_HOOKS = $(filter-out $(channel_CTS_HOOKS) $(tile_CTS_HOOKS) $(ROUTE_HOOKS) $(ECO_HOOKS),$(wildcard flow/*.tcl flow/*.mk flow/$(1)/*))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $(if $(filter tile,$(1)),$(CHANNEL_VIEWS)/awg_channel_fast.lib)
 	mkdir -p $$($(1)_RESULTS)
@@ -63,14 +69,21 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS)
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
 	$(call orfs,$(1)) do-place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(CTS_HOOKS)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_HOOKS)
 	$(call orfs,$(1)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(call orfs,$(1)) do-route
+
+# hold repair on the routed database, with its own log, as the last routing stage
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb $(ECO_HOOKS)
+	$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/tools/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$(call orfs,$(1)) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$(call orfs,$(1)) do-gds
 
 # laypnr writes a database that OpenROAD can't read, so the pictures and the
 # floorplan check read a DEF of each stage
@@ -83,7 +96,7 @@ $(BUILD)/$(1)/place/3_place.def: $$($(1)_RESULTS)/3_place.def
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-clean $(1)-check $(1)-picture
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-clean $(1)-check $(1)-picture
 $(1)-check: $$($(1)_RESULTS)/$(CHECK_STAGE).def
 	python3 scripts/check_floorplan.py --level $(1) --def $$< --views $(CHANNEL_VIEWS)
 
@@ -98,6 +111,7 @@ $(1)-place: $(BUILD)/$(1)/place/3_place.def
 $(1)-cts: $$($(1)_RESULTS)/4_cts.def
 $(1)-route: $$($(1)_RESULTS)/5_route.def
 $(1)-final: $$($(1)_RESULTS)/6_final.def
+$(1)-gds: $$($(1)_RESULTS)/6_final.gds
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)/flow
 
