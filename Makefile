@@ -6,16 +6,17 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/equivalence.mk
+include scripts/physical.mk
 
 # function checks of sign-off on the sources
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants
 
 bench: bench-channel bench-tile
 
 # constraints and taps of each placed level
 early-%: $(BUILD)/%/place/3_place.def
-	signoff run signoff/$*.toml --early $<
+	signoff run signoff/$*.toml --early $< -D tree=0
 
 early: early-channel early-tile
 
@@ -48,16 +49,19 @@ slack-%-route: %-route
 	python3 scripts/check_flow_slack.py --level $* --stage 5_route \
 	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_clock_slack.rpt
 
-# router DRC markers after detailed routing; the report must exist and be empty
+# router DRC markers on the routed database after the last repair; the report must exist and be empty
 drc-%-route: %-route
-	test -f $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_drc.rpt
-	test ! -s $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_drc.rpt
+	test -f $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_drc_final.rpt
+	test ! -s $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_drc_final.rpt
 
 # the landing checks, in the order of their cost; every one runs, and the
 # last line counts them
 CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xprop-fault \
   synth-channel synth-tile equiv-channel equiv-tile equiv-fault \
-  channel-place slack-channel-place channel-check slack-channel-cts slack-channel-route drc-channel-route channel-views tile-place slack-tile-place tile-check check-floorplan-case slvt-channel slvt-tile slvt-case \
+  channel-place slack-channel-place channel-check slack-channel-cts slack-channel-route drc-channel-route \
+  equiv-channel-final channel-views physical-cases \
+  tile-place slack-tile-place tile-check slack-tile-cts slack-tile-route drc-tile-route equiv-tile-final \
+  check-floorplan-case slvt-channel slvt-tile slvt-case \
   early-channel early-tile
 
 ci:

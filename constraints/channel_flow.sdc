@@ -1,23 +1,8 @@
 source [file join [file dirname [info script]] channel_func.sdc]
 
-# divided-clock source latency
-# Sign-off times clk_seq and clk_dac from their _i ports alone, while in the tile they arrive after the divider
-# tap, the divider, the _o port and the top's stub. Once the tree is built, each divided clock gets the clock
-# arrival at its _o port plus the stub as one source latency, early and late alike, so that the crossings among
-# the three clocks keep their real offset and port paths are charged no window. The arrival is taken midway
-# between early and late, as port budgets take the mean. The session holds one set of constraints for both
-# corners, so the value is the slow corner's, where setup is judged. At the fast corner the divided clocks are
-# then timed later than they arrive, which repairs hold into them with margin.
-set loop_stub 1.0
+# clocks of the built tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
-  foreach {clock port} {clk_seq clk_seq_o clk_dac clk_dac_o} {
-    with_output_to_variable arrival [list report_arrival -scene slow [get_ports $port]]
-    if {![regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
-      error "no rising clock arrival at $port"
-    }
-    set_clock_latency -source [expr {($early + $late) / 2 + $loop_stub}] [get_clocks $clock]
-  }
 }
 
 # The flow repairs both modes in one pass: scan control stays free and scan_clk is timed beside the functional
@@ -28,9 +13,26 @@ set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_smp clk_seq clk_dac clk_seq_o clk_dac_o}]
 
-# chains and the shift enable, which gets its buffer tree from repair
+# chain inputs and the shift enable, which gets its buffer tree from repair
+# The chain outputs keep the tester's strobe of the functional constraints, as in sign-off's shift mode.
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 5000 -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 -add_delay [get_ports {scan_out[*]}]
+
+# functional inputs during shift, as sign-off's shift mode times them, so that their hold is repaired too
+set shift_inputs [get_ports {rst_sync ld_req ld_write ld_addr[*] ld_wdata[*] fb_state[*] fb_valid fpt_valid fpt_data[*] start}]
+set_input_delay {*}$outside -max 5000 -add_delay $shift_inputs
+set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
+
+# Shift holds scan_en high, so a scan flop samples SI and never D while scan_clk runs, and every clock gate is
+# held open by its test enable. Capture under scan_clk is not a mode of this design, and its paths between the
+# sample and divided trees, which scan_clk reaches through different roots, would only block hold repair.
+# Sign-off's shift mode disables them by case analysis.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+  set clock_gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+  set shift_unused [concat $scan_flop_data $clock_gate_enables]
+  if {[llength $shift_unused]} {
+    set_false_path -hold -from [get_clocks scan_clk] -to $shift_unused
+  }
+}

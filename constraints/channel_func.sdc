@@ -40,6 +40,31 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# divided-clock source latency
+# The divided clocks arrive at the _i ports after the divider tap, the divider, the _o port and the top's stub.
+# Once the tree is built, each gets the clock arrival at its _o port plus the stub as one source latency, early and
+# late alike, so that the crossings among the three clocks keep their real offset and port paths are charged no
+# window. The arrival is taken midway between early and late, as port budgets take the mean. Sign-off loads one
+# corner a session. The flow loads both and takes the slow one, where setup is judged, so at its fast corner the
+# divided clocks are timed later than they arrive, which repairs hold into them with margin.
+proc port_clock_arrival { port } {
+  if {[catch {with_output_to_variable arrival [list report_arrival -scene slow [get_ports $port]]}]} {
+    with_output_to_variable arrival [list report_arrival [get_ports $port]]
+  }
+  if {![regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+    error "no rising clock arrival at $port"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set loop_stub 1.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  foreach {clock port} {clk_seq clk_seq_o clk_dac clk_dac_o} {
+    set_clock_latency -source [expr {[port_clock_arrival $port] + $loop_stub}] [get_clocks $clock]
+  }
+}
+
 # Partition pin budgets: the top's longest register-to-pin path runs from its west column to channel 3, about 420 um
 # or 330 ps at SS, 450 ps with the tile's 120 ps of skew, so each clk_seq pin leaves the top 600 ps, rst_sync 400 ps
 # of the 667 ps period, and dac_word 70 ps of south-strip wiring on top of the tile's 930 ps.

@@ -16,9 +16,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk*] -group [get_clocks {clk_smp clk_seq clk_seq_ch* clk_dac_ch* clk_seq_fwd clk_dac_fwd* hclk}]
 
-# chains and the shift enable, which gets its buffer tree from repair
+# chain inputs and the shift enable, which gets its buffer tree from repair
+# The chain outputs keep the tester's strobe of the functional constraints, as in sign-off's shift mode.
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 5000 -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 -add_delay [get_ports {scan_out[*]}]
+
+# Shift holds scan_en high, so a scan flop samples SI and never D while scan_clk runs, and every clock gate is
+# held open by its test enable. Capture under scan_clk is not a mode of this design, and its paths between the
+# sample and divided trees, which scan_clk reaches through different roots, would only block hold repair.
+# Sign-off's shift mode disables them by case analysis.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+  set clock_gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+  set shift_unused [concat $scan_flop_data $clock_gate_enables]
+  if {[llength $shift_unused]} {
+    set_false_path -hold -from [get_clocks scan_clk*] -to $shift_unused
+  }
+}

@@ -67,5 +67,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing
+# After detailed routing the trees are evened out and hold is repaired on extracted wires (ps). The hold margin
+# covers the difference to sign-off's own extraction.
+export ECO_MAX_SKEW = 40
+export ECO_HOLD_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/post_route.tcl

@@ -1,5 +1,5 @@
 # clock-generation chain and root delays, on the built trees
-source $::env(HOOK_DIR)/clock_taps.tcl
+source $::env(CLOCK_TAPS_TCL)
 
 # Port budgets follow the built tree, so the constraints are read again with
 # propagated clocks before setup and hold are repaired.

@@ -50,7 +50,7 @@ proc build_tree { block root_net fanout buffer_master prefix } {
     }
     foreach group [split_by_location $loads $fanout] {
       set name "${prefix}_${level}_$buffers"
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set buffer [odb::dbInst_create $block $buffer_master $name]
       set sum_x 0
       set sum_y 0

@@ -248,7 +248,7 @@ foreach chain $chains port $chain_ports {
       set shift_net [output_net $scan_block $previous]
       if { [flop_domain $previous] != [flop_domain $flop] } {
         set latch [odb::dbInst_create $scan_block $latch_master "scan_lockup_$lockups"]
-        set latch_net [odb::dbNet_create $scan_block "scan_lockup_$lockups"]
+        set latch_net [odb::dbNet_create $scan_block "scan_lockup_${lockups}_net"]
         [$latch findITerm D] connect $shift_net
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
         [$latch findITerm Q] connect $latch_net

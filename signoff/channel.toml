@@ -1,9 +1,14 @@
 include = "signoff/channel.limits.toml"
 design = "designs/channel.json"
 
+# 1 once the layout has its clock tree; the early run on a placed layout sets 0
+[vars]
+tree = "1"
+
 [files]
 synth = "build/channel/synth/1_2_yosys.v"
-def = "build/channel/place/3_place.def"
+def = "build/channel/flow/results/asap7/channel/base/6_final.def"
+gds = "build/channel/flow/results/asap7/channel/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -16,10 +21,24 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/channel_func.sdc"]
+vars = { clock_tree_built = "$tree" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/channel_shift.sdc"]
+
+# divider outputs in shift, at the division of scan_clk
+[[timing.clock]]
+name = "scan_clk_seq_o"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name = "scan_clk_dac_o"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.008, 0.150]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -59,7 +78,7 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_out*", "clk_seq_o", "clk_dac_o", "dac_word*", "ld_done", "ld_error", "ld_rdata*", "fpt_req", "fpt_index*", "sts_running", "sts_busy"]
+name = ["scan_out*", "dac_word*", "ld_done", "ld_error", "ld_rdata*", "fpt_req", "fpt_index*", "sts_running", "sts_busy"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 

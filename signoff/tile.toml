@@ -1,9 +1,14 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# 1 once the layout has its clock tree; the early run on a placed layout sets 0
+[vars]
+tree = "1"
+
 [files]
 synth = "build/tile/synth/1_2_yosys.v"
-def = "build/tile/place/3_place.def"
+def = "build/tile/flow/results/asap7/tile/base/6_final.def"
+gds = "build/tile/flow/results/asap7/tile/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -16,6 +21,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "awg_channel"
 lef = "build/channel/views/awg_channel.lef"
+gds = "build/channel/flow/results/asap7/channel/base/6_final.gds"
 lib = { slow = "build/channel/views/awg_channel_slow.lib", typical = "build/channel/views/awg_channel_typical.lib", fast = "build/channel/views/awg_channel_fast.lib" }
 
 [[mode]]

@@ -29,3 +29,4 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # clock tree
 export CLOCK_DOMAINS = clk_smp clk_seq clk_dac
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_TAPS_TCL = $(HOOK_DIR)/clock_taps.tcl

@@ -43,3 +43,9 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # clock tree
 export CLOCK_DOMAINS = clk_smp clk_seq
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_TAPS_TCL = $(HOOK_DIR)/tile/clock_taps.tcl
+# Insertion from the tile pin at the slow corner (ps). A partition's pin gets the clk_smp target less the mean
+# insertion inside the partition.
+export CLOCK_SMP_INSERTION = 650
+export CLOCK_DIVIDED_INSERTION = 765
+export CHANNEL_CLOCK_ARRIVAL = 130

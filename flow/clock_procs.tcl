@@ -1,0 +1,87 @@
+# the clock mux whose functional input a clock port drives, through any tree buffers on the way
+proc root_mux_of_port { port } {
+  set muxes {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while { [llength $nets] && ![llength $muxes] } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        if { [string match "*_mux.u_mux" [$inst getName]] } {
+          lappend muxes $inst
+        } elseif { [string match "BUF*" [[$inst getMaster] getName]] } {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  if { [llength $muxes] != 1 } {
+    utl::error FLW 971 "port $port reaches [llength $muxes] clock muxes, not one"
+  }
+  return [lindex $muxes 0]
+}
+
+proc loads_of { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# a placed buffer from a net to some of its loads; returns the buffer's output net
+proc buffer_loads { net loads cell name location } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  # wrapper cells are dont_touch, which also bars moving their pins
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $load setDoNotTouch $kept
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_cells $buffer $output
+  estimate_parasitics -placement
+  return $output
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc slow_arrival { iterm clock } {
+  return [rising_arrival [get_pins [pin_name $iterm]] $clock slow]
+}
+
+# buffers ahead of every load of a root until the domain's mean reaches a target
+proc delay_root { net clock target name location } {
+  set count 0
+  set mean [lindex [domain_means slow $clock] 1]
+  set previous $mean
+  set step 0
+  while { $mean < $target - $step / 2 } {
+    set net [buffer_loads $net [loads_of $net] $::env(CLOCK_ROOT_CELL) ${name}$count $location]
+    incr count
+    set mean [lindex [domain_means slow $clock] 1]
+    set step [expr { $mean - $previous }]
+    set previous $mean
+    if { $step <= 0 } {
+      utl::error FLW 975 "a buffer at the root of $clock added no delay"
+    }
+  }
+  utl::info FLW 976 [format "%s root delayed by %d buffers, mean %.1f ps against %.1f" $clock $count $mean $target]
+}
