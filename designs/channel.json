@@ -80,7 +80,8 @@
    "+test=stop_halt +seed=1",
    "+test=table +seed=1",
    "+test=lanes +seed=1",
-   "+test=sequencer +seed=1"
+   "+test=sequencer +seed=1",
+   "+test=phase_boundary +seed=1"
   ],
   "instance": "dut.u_channel_0"
  },

@@ -68,3 +68,16 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the bench's register checks, each on a copy with the register broken
+[[fault]]
+patch = "tests/cases/id_ready_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_wrong_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/run_status_wrong_address.patch"
+fails = "bench"

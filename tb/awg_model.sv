@@ -562,7 +562,8 @@ package awg_model_pkg;
           plays[ch].push_back(play);
           last_start[ch][g] = play.first_stream;
           last_end[ch][g] = play.first_stream + play.words - 1;
-          busy_from[ch].push_back(t);
+          // a STATUS read in the issue cycle shows the entry of this play but not yet its busy
+          busy_from[ch].push_back(t + 1);
           busy_to[ch].push_back(last_end[ch][g]);
           pc[ch] = pc[ch] + 1;
           next_issue[ch] = t + 1;

@@ -1250,6 +1250,24 @@ module tile_tb;
     if (worst > 18) begin
       fail($sformatf("feedback latency %0d cycles is above the limit of 18", worst));
     end
+
+    // every state bit at 0 and at 1, each deciding whether one play is skipped
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      commands.delete();
+      commands.push_back(cmd_setamp(0, 16'h7fff));
+      for (int b = 0; b < 32; b++) begin
+        commands.push_back(cmd_branch(0, b % 2, b, 2 * b + 3));
+        commands.push_back(cmd_play(0, b % 8, 1));
+      end
+      commands.push_back(cmd_halt());
+      load_program(ch, commands);
+    end
+    state = $urandom;
+    for (int trial = 0; trial < 2; trial++) begin
+      pulse_feedback(trial == 0 ? state : ~state, feedback_cycle);
+      pulse_start(start_cycle);
+      wait_all_idle();
+    end
   endtask
 
   // programs that keep every channel playing for a while
@@ -2051,6 +2069,99 @@ module tile_tb;
     stop_loose = 0;
   endtask
 
+  // lane phases exactly on a sine index boundary and one below it
+
+  // {phase, frequency}; the lane adders are 1 = phase + F, 2 = phase + 2F, 3 = lane 1 + 2F
+  function automatic bit [63:0] boundary_entry(int setting);
+    bit [31:0] frequency;
+    bit [31:0] phase;
+    case (setting)
+      // word 0 lane 3 on a boundary, lanes 0 to 2 above it, word 1 below it
+      0: begin
+        frequency = 32'h003F_FFFF;
+        phase = {10'd254, 22'd3};
+      end
+      // the same for word 1, which the generator takes from its active play
+      1: begin
+        frequency = 32'h003F_FFFF;
+        phase = {10'd254, 22'd7};
+      end
+      // every lane of every word one below a boundary
+      2: begin
+        frequency = 32'h0040_0000;
+        phase = {10'd254, 22'h3F_FFFF};
+      end
+      // lane 1 on a boundary, with the phase bits set
+      3: begin
+        frequency = 32'h0040_0001;
+        phase = {10'd254, 22'h3F_FFFF};
+      end
+      // lane 1 one below, with the phase bits clear
+      4: begin
+        frequency = 32'h003F_FFFF;
+        phase = {10'd766, 22'd0};
+      end
+      // lane 3 on a boundary, with the bits of lane 1 set
+      5: begin
+        frequency = 32'h0040_0001;
+        phase = {10'd766, 22'h3F_FFFD};
+      end
+      // lane 3 one below, with the bits of lane 1 clear
+      6: begin
+        frequency = 32'h003F_FFFF;
+        phase = {10'd254, 22'd2};
+      end
+      // a step of -1 sets the upper frequency bits as well
+      7: begin
+        frequency = 32'hFFFF_FFFF;
+        phase = {10'd768, 22'd3};
+      end
+      // a random step, lane 3 on a boundary
+      default: begin
+        frequency = {10'($urandom), 22'h3F_FFFF};
+        phase = {10'd256, 22'd0} - 3 * frequency;
+      end
+    endcase
+    return {phase, frequency};
+  endfunction
+
+  task automatic test_phase_boundary();
+    localparam int SETTINGS = 9;
+    localparam int ENTRY_BASE = 40;
+    bit [63:0] commands [$];
+    longint start_cycle;
+
+    for (int setting = 0; setting < SETTINGS; setting++) begin
+      load_table(ENTRY_BASE + setting, boundary_entry(setting));
+    end
+    // the cosine is steepest at indices 256 and 768, so I alone moves the sample by about 150 an index step
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int word = 0; word < 2; word++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            write_okay(bank_address(ch, bank, word, lane), {16'h2000, 16'h6000});
+          end
+        end
+      end
+      commands.delete();
+      for (int g = 0; g < num_gen; g++) begin
+        commands.push_back(cmd_setamp(g, 16'h7fff));
+      end
+      for (int setting = 0; setting < SETTINGS; setting++) begin
+        for (int g = 0; g < num_gen; g++) begin
+          commands.push_back(cmd_setfreq(g, ENTRY_BASE + setting));
+          commands.push_back(cmd_play(g, 0, 2));
+        end
+      end
+      commands.push_back(cmd_halt());
+      load_program(ch, commands);
+      set_enable(ch, 1);
+    end
+    write_okay(ADDRESS_SWAP, 1);
+    pulse_start(start_cycle);
+    wait_all_idle();
+  endtask
+
   // watchdog
 
   initial begin
@@ -2078,6 +2189,7 @@ module tile_tb;
       "table": test_table();
       "lanes": test_lanes();
       "sequencer": test_sequencer();
+      "phase_boundary": test_phase_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
