@@ -27,19 +27,15 @@ echo tests/xprop_tb.sv >> "$list"
 printf '%s\n' tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv >> "$list"
 
 # kit cells
-# The kit has models of the regular-threshold cells only. The low and super-low threshold cells that synthesis
-# picks have the same functions, so renamed copies of the models are written into the build folder.
-for group in "${groups[@]}"; do
-  [ -f "$stdcell/$group.v" ] || { echo "xprop: missing kit model $stdcell/$group.v"; exit 1; }
-  echo "-v $stdcell/$group.v" >> "$list"
-  if [ -n "$tile_netlist" ]; then
-    for flavor in L SL; do
-      awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' "$stdcell/$group.v" \
-        | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" > "$out/${group}_$flavor.v"
-      echo "-v $out/${group}_$flavor.v" >> "$list"
-    done
-  fi
-done
+if [ -n "$tile_netlist" ]; then
+  scripts/kit_models.sh "$out"
+  cat "$out/kit_models.f" >> "$list"
+else
+  for group in "${groups[@]}"; do
+    [ -f "$stdcell/$group.v" ] || { echo "xprop: missing kit model $stdcell/$group.v"; exit 1; }
+    echo "-v $stdcell/$group.v" >> "$list"
+  done
+fi
 
 status=0
 poppy sim -f "$list" --top xprop_tb --seed "$seed" --threads "$threads" --build-threads "$threads" \
