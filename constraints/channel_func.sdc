@@ -48,20 +48,28 @@ set_load 4 [all_outputs]
 # corner a session. The flow loads both and takes the slow one, where setup is judged, so at its fast corner the
 # divided clocks are timed later than they arrive, which repairs hold into them with margin.
 proc port_clock_arrival { port } {
-  if {[catch {with_output_to_variable arrival [list report_arrival -scene slow [get_ports $port]]}]} {
-    with_output_to_variable arrival [list report_arrival [get_ports $port]]
+  foreach options {{-scene slow} {}} {
+    set arrival {}
+    catch {with_output_to_variable arrival [list report_arrival {*}$options [get_ports $port]]}
+    if {[regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
   }
-  if {![regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
-    error "no rising clock arrival at $port"
-  }
-  return [expr {($early + $late) / 2}]
+  return {}
 }
 
 set loop_stub 1.0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+  # A session that times no clock network, such as a structural check on the netlist, finds no arrival and
+  # leaves the divided clocks at their ports.
   foreach {clock port} {clk_seq clk_seq_o clk_dac clk_dac_o} {
-    set_clock_latency -source [expr {[port_clock_arrival $port] + $loop_stub}] [get_clocks $clock]
+    set arrival [port_clock_arrival $port]
+    if {$arrival ne {}} {
+      set_clock_latency -source [expr {$arrival + $loop_stub}] [get_clocks $clock]
+    } else {
+      puts "no clock arrival at $port, so $clock has no source latency"
+    }
   }
 }
 

@@ -14,6 +14,12 @@ proc on_generation_chain { pin } {
   return [expr { $net != "" && [string match "clk_gen_*" [get_full_name $net]] }]
 }
 
+# Macros (memories, partitions) are listed on their own: a partition's pin is where its own tree starts.
+proc on_block { pin } {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  return [expr { $inst != "NULL" && [[$inst getMaster] isBlock] }]
+}
+
 # sinks, mean, earliest and latest arrival of a domain
 proc domain_means { scene clock } {
   set count 0
@@ -21,7 +27,7 @@ proc domain_means { scene clock } {
   set low {}
   set high {}
   foreach pin [all_registers -clock_pins] {
-    if { [on_generation_chain $pin] } {
+    if { [on_generation_chain $pin] || [on_block $pin] } {
       continue
     }
     set arrival [rising_arrival $pin $clock $scene]

@@ -22,6 +22,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_VIEWS
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # The platform assigns DONT_USE_CELLS after the design settings are read, so
 # this list reaches the flow from the make command line. DFFHQx4 has no scan

@@ -66,6 +66,37 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
+# clock-gate test enables
+# Synthesis ties the test enable of the gates that it adds low. Each is opened by scan_en instead, so that the
+# registers behind it shift. A tie cell left without loads is removed.
+set opened 0
+foreach inst [$block getInsts] {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net == $scan_enable_net } {
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if { $net != "NULL" } {
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable_net
+  $inst setDoNotTouch $kept
+  incr opened
+  if { $net != "NULL" && [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { [string match "TIE*" [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+utl::info FLW 914 "clock gates: $opened test enables moved to scan_en"
+
 utl::info FLW 912 "scan flops: $swapped swapped, $inverted of them through an inverter, [llength $kept] left out"
 foreach name $kept {
   utl::info FLW 913 "left out of scan: $name"

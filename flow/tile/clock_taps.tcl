@@ -13,18 +13,24 @@ set root_cell $::env(CLOCK_ROOT_CELL)
 set ::clock_cells {}
 
 # partition pins
+# All four pins are brought to the latest of them where the tree leaves one later than the target.
+set channel_pins {}
+set pin_target $::env(CHANNEL_CLOCK_ARRIVAL)
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] || [$inst findITerm clk_smp] == "NULL" } {
-    continue
+  if { [[$inst getMaster] isBlock] && [$inst findITerm clk_smp] != "NULL" } {
+    set pin [$inst findITerm clk_smp]
+    lappend channel_pins $pin
+    set pin_target [expr { max($pin_target, [slow_arrival $pin clk_smp]) }]
   }
-  set pin [$inst findITerm clk_smp]
-  set box [$pin getBBox]
-  set location [list [$box xMin] [[$block getCoreArea] yMin]]
+}
+foreach pin $channel_pins {
+  set inst [$pin getInst]
+  set location [list [[$pin getBBox] xMin] [[$block getCoreArea] yMin]]
   set net [$pin getNet]
   set arrival [slow_arrival $pin clk_smp]
   set count 0
   set added 0
-  while { $arrival < $::env(CHANNEL_CLOCK_ARRIVAL) - $added / 2 } {
+  while { $arrival < $pin_target - $added / 2 } {
     set before $arrival
     set net [buffer_loads $net [list $pin] $tap_cell clk_[$inst getName]_delay$count $location]
     incr count
@@ -34,8 +40,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 982 "a buffer at [$inst getName]/clk_smp added no delay"
     }
   }
-  utl::info FLW 983 [format "%s/clk_smp: %d buffers, %.1f ps against %.1f" [$inst getName] $count $arrival \
-    $::env(CHANNEL_CLOCK_ARRIVAL)]
+  utl::info FLW 983 [format "%s/clk_smp: %d buffers, %.1f ps against %.1f" [$inst getName] $count $arrival $pin_target]
 }
 
 # sample root of the top

@@ -52,9 +52,11 @@ if { [llength $banks] != 2 } {
 set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
 set middle [expr { ($core_bottom + $core_top) / 2 }]
 set bank_row [expr { round(($middle - $bank_height) / 2.16) * 2.16 }]
+# The banks' supply pins on M4 run along their top and bottom edges, so abutting banks would break M4 spacing.
+set bank_gap 1.08
 foreach inst $banks index {1 0} {
   place_macro -macro_name [$inst getName] \
-    -location [list $core_left [expr { $bank_row + $index * $bank_height }]] -orientation MY
+    -location [list $core_left [expr { $bank_row + $index * ($bank_height + $bank_gap) }]] -orientation MY
 }
 
 # M7 kept free
