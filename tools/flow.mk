@@ -11,7 +11,7 @@ tile_NETLIST ?= $(BUILD)/tile/synth/1_2_yosys.v
 tile_SDC ?= $(BUILD)/tile/synth/1_2_yosys.sdc
 
 # stage the channel's views come from for the tile
-CHANNEL_VIEW_SOURCE ?= 5_route
+CHANNEL_VIEW_SOURCE ?= 6_final
 CHANNEL_VIEWS = $(BUILD)/channel/views
 
 results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
@@ -44,7 +44,8 @@ orfs = $(if $(LAYPNR),,$(error laypnr is not on PATH))$(MAKE) --no-print-directo
   DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" CTS_TOOL_ARGS="$($(1)_CTS_TOOL_ARGS)" \
   $(if $(filter tile,$(1)),PARTITION_LEFS=$(abspath $(CHANNEL_VIEWS)/awg_channel.lef) \
     PARTITION_SLOW_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_slow.lib) \
-    PARTITION_FAST_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_fast.lib))
+    PARTITION_FAST_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_fast.lib) \
+    PARTITION_GDS=$(abspath $(call results,channel)/6_final.gds))
 
 # hooks by the stage that first reads them
 CTS_HOOKS = flow/clock_tree.tcl flow/clock_procs.tcl flow/clock_report.tcl flow/post_cts.tcl
@@ -82,7 +83,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb $(ECO_HOOKS)
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$(call orfs,$(1)) do-finish
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(if $(filter tile,$(1)),$(call results,channel)/6_final.gds)
 	$(call orfs,$(1)) do-gds
 
 # laypnr writes a database that OpenROAD can't read, so the pictures and the
@@ -123,17 +124,23 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # channel views
 # One corner a session, and from constraints without set_driving_cell, whose
-# driver would be counted into every arc of the view.
-$(CHANNEL_VIEWS)/awg_channel_fast.lib: $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE).odb
+# driver would be counted into every arc of the view. The final stage brings
+# its extracted parasitics. The abstract blocks every layer over the block,
+# its pins too, so windows are cut around the pins for the top's router.
+$(CHANNEL_VIEWS)/awg_channel_fast.lib: $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE).odb scripts/abstract_pin_windows.py
 	cp $< $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE)_view.odb
 	sed '/set_driving_cell/d' $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE).sdc \
 	  > $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE)_view.sdc
+	$(if $(filter 6_%,$(CHANNEL_VIEW_SOURCE)),cp $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE).spef \
+	  $(channel_RESULTS)/$(CHANNEL_VIEW_SOURCE)_view.spef)
 	$(call orfs,channel) ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE)_view CORNERS=slow do-generate_abstract
 	$(call orfs,channel) ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE)_view CORNERS=typical do-generate_abstract
 	$(call orfs,channel) ABSTRACT_SOURCE=$(CHANNEL_VIEW_SOURCE)_view CORNERS=fast do-generate_abstract
 	mkdir -p $(CHANNEL_VIEWS)
-	cp $(channel_RESULTS)/awg_channel.lef $(channel_RESULTS)/awg_channel_slow.lib \
-	  $(channel_RESULTS)/awg_channel_typical.lib $(channel_RESULTS)/awg_channel_fast.lib $(CHANNEL_VIEWS)
+	python3 scripts/abstract_pin_windows.py --lef $(channel_RESULTS)/awg_channel.lef \
+	  --out $(CHANNEL_VIEWS)/awg_channel.lef --margin 0.15
+	cp $(channel_RESULTS)/awg_channel_slow.lib $(channel_RESULTS)/awg_channel_typical.lib \
+	  $(channel_RESULTS)/awg_channel_fast.lib $(CHANNEL_VIEWS)
 
 .PHONY: channel-views
 channel-views: $(CHANNEL_VIEWS)/awg_channel_fast.lib
