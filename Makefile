@@ -62,6 +62,7 @@ CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xpr
   equiv-channel-final channel-views physical-cases \
   tile-place slack-tile-place tile-check slack-tile-cts slack-tile-route drc-tile-route equiv-tile-final \
   check-floorplan-case slvt-channel slvt-tile slvt-case \
+  scan-flush scan-flush-fault xprop-final divider-phase-final divider-phase-final-fault \
   early-channel early-tile
 
 ci:
@@ -74,10 +75,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# full sign-off of each level, the partition first
+# full sign-off of each level, the partition first, from layouts rebuilt to GDS
+signoff-channel: channel-gds
+signoff-tile: tile-gds signoff-channel
 signoff-%:
 	signoff run signoff/$*.toml
 
+# sign-off and the project's own checks on the final layouts and netlists
+SIGNOFF_OWN_CHECKS = scan-flush xprop-final divider-phase-final physical slvt-channel-final slvt-tile-final
+
 signoff: signoff-channel signoff-tile
+	@failed=0; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
+slvt-%-final: %-final
+	python3 scripts/check_slvt.py --def $(BUILD)/$*/flow/results/asap7/$*/base/6_final.def
 
 .PHONY: all bench early place ci signoff divider-phase divider-phase-fault

@@ -12,6 +12,9 @@ args = parser.parse_args()
 component = re.compile(r"^\s*-\s+\S+\s+(\S+)")
 counts = {"SL": 0, "L": 0, "R": 0}
 others = 0
+physical = 0
+# taps, fill and decap are counted apart, as the specification counts the share without them
+physical_only = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 inside = False
 seen_end = False
 with open(args.def_file) as handle:
@@ -28,6 +31,9 @@ with open(args.def_file) as handle:
         if not match:
             continue
         master = match.group(1)
+        if physical_only.match(master):
+            physical += 1
+            continue
         flavor = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
         if flavor:
             counts[flavor.group(1)] += 1
@@ -42,5 +48,5 @@ if total == 0:
 share = 100.0 * counts["SL"] / total
 verdict = "PASS" if share <= args.limit else "FAIL"
 print(f"{verdict} SLVT {counts['SL']} of {total} standard cells, {share:.1f}% (limit {args.limit:.0f}%),"
-      f" LVT {counts['L']}, RVT {counts['R']}, other instances {others}")
+      f" LVT {counts['L']}, RVT {counts['R']}, other instances {others}, taps, fill and decap {physical}")
 sys.exit(0 if verdict == "PASS" else 1)
