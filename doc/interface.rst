@@ -398,7 +398,7 @@ Registers
    * - STATUS
      - [0] running, [1] busy, [15:8] command address
      - 0
-     - running: the sequencer is starting or running. busy: a generator has an active or pending play whose last bank read has not yet been made. The command address is the entry of the command that is being issued or is waiting, while the sequencer runs, and is not specified while it is stopped.
+     - running: the sequencer is starting or running. busy: a generator has an active or pending play whose last bank read has not yet been made, from the cycle after the PLAY is issued. The command address is the entry of the command that is being issued or is waiting, from the first command issued after a start, and is not specified while the sequencer is stopped or starting.
 
 While a swap is armed, every access to the shared table is refused with ERROR, so no read-modify-write of the shadow bank can straddle the swap.
 

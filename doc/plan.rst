@@ -505,7 +505,7 @@ Test
 Scan
 ~~~~
 
-Every register is a scan flop, in eight chains in each partition and eight at the top, forty at the tile. Tile chains 8\ *N* to 8\ *N* + 7 run through channel *N* and chains 32 to 39 through the top. Chains are stitched by location within one clock tree, and a lockup latch separates trees where a chain crosses between them. No chain ends on a synchronizer's first stage. The kit's scan flops have no reset, so every register uses a synchronous reset. ASAP7's scan flop has only an inverted output, so chains may invert, and the scan shift simulation allows for that.
+Every register except the clock-generation registers and the synchronizers is a scan flop, in eight chains in each partition and eight at the top, forty at the tile. The dividers, the reset steps that align them, the rst_n pin registers and the two-register synchronizers stay out of the chains (15 registers in each partition and 21 at the top), because shifting them would move the dividers' phase or put a chain's end on a synchronizer's first stage. The clock gates that synthesis adds have their test enable tied low, and the floorplan's scan step connects each to scan_en. Tile chains 8\ *N* to 8\ *N* + 7 run through channel *N* and chains 32 to 39 through the top. Chains are stitched by location within one clock tree, and a lockup latch separates trees where a chain crosses between them. No chain ends on a synchronizer's first stage. The kit's scan flops have no reset, so every register uses a synchronous reset. ASAP7's scan flop has only an inverted output, so chains may invert, and the scan shift simulation allows for that.
 
 In shift mode, scan_mode selects scan_clk at every clock root through the clock-mux wrapper: clk_smp in each partition and at the top, the roots behind clk_seq_i and clk_dac_i, the top's clk_seq and hclk. The dividers are bypassed. scan_en selects shift. The shift leaves the dividers, every register and possibly the memories in an arbitrary state. A return from scan_mode to functional operation therefore requires a sample reset, which realigns the dividers, and an AHB reset, after which the memories are loaded again.
 
