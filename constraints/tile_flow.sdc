@@ -22,6 +22,14 @@ set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 
+# functional ports during shift, as sign-off's shift mode times them, so that their hold is repaired too
+set shift_inputs [get_ports {rst_n fb_state[*] fb_valid start_strobe hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
+set_input_delay {*}$outside -max 4000 -add_delay $shift_inputs
+set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
+set shift_outputs [get_ports {dac*_word[*] tile_ready hrdata[*] hreadyout hresp}]
+set_output_delay {*}$outside -max 4000 -add_delay $shift_outputs
+set_output_delay {*}$outside -min 0 -add_delay $shift_outputs
+
 # Shift holds scan_en high, so a scan flop samples SI and never D while scan_clk runs, and every clock gate is
 # held open by its test enable. Capture under scan_clk is not a mode of this design, and its paths between the
 # sample and divided trees, which scan_clk reaches through different roots, would only block hold repair.

@@ -41,11 +41,17 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Chains and the functional ports they pass through get half the shift period outside.
+# The chains get half the shift period outside. The functional ports get 4 ns each way, since hresetn reaches
+# hresp through logic alone and two halves would leave that path nothing.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
-set shift_inputs [get_ports {scan_in[*] rst_n fb_state[*] fb_valid start_strobe hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
-set_input_delay {*}$outside -max 5000 $shift_inputs
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set shift_inputs [get_ports {rst_n fb_state[*] fb_valid start_strobe hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
+set shift_outputs [get_ports {dac*_word[*] dac*_clk fb_clk tile_ready hrdata[*] hreadyout hresp}]
+set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
-set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 4000 $shift_outputs
+set_output_delay {*}$outside -min 0 $shift_outputs

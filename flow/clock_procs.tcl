@@ -85,3 +85,21 @@ proc delay_root { net clock target name location } {
   }
   utl::info FLW 976 [format "%s root delayed by %d buffers, mean %.1f ps against %.1f" $clock $count $mean $target]
 }
+
+# scan_clk from its port through a buffer there, then along a chain of repeaters, one at each pin of the list in
+# its order, each driving its own pin and the next repeater; a long scan_clk net would break the slew limit
+proc buffer_scan_clock { cell far_pins } {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_clk]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax]) }]
+  set net [buffer_loads [$port getNet] [loads_of [$port getNet]] $cell scan_clk_port_buffer [list $x $y]]
+  for { set index 0 } { $index < [llength $far_pins] } { incr index } {
+    set pin [lindex $far_pins $index]
+    set location [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]]
+    set net [buffer_loads $net [lrange $far_pins $index end] $cell scan_clk_repeater$index $location]
+  }
+  utl::info FLW 986 "scan_clk buffered at its port and at [llength $far_pins] partition pins"
+}

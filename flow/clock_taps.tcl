@@ -111,6 +111,10 @@ for { set level 1 } { $level < 5 } { incr level } {
   utl::info FLW 977 [format "clock-generation level %d: %d buffers, %.1f ps against %.1f" $level $count $arrival $target]
 }
 
+# shift clock
+# scan_clk drives the root muxes straight from its port, which sign-off wants behind a buffer.
+buffer_scan_clock $root_cell {}
+
 # The repairs that follow would resize or remove the hand-placed cells.
 global_connect
 detailed_placement

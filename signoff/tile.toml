@@ -55,19 +55,63 @@ modes = ["func"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_in*", "rst_n", "fb_state*", "fb_valid", "start_strobe", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hready", "hwdata*"]
+name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_out*", "dac*_word*", "dac*_clk", "fb_clk", "tile_ready", "hrdata*", "hreadyout", "hresp"]
+name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# functional ports in shift, 4 ns each way, since hresetn reaches hresp through logic alone
+[[timing.port]]
+name = ["rst_n", "fb_state*", "fb_valid", "start_strobe", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hready", "hwdata*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["dac*_word*", "dac*_clk", "fb_clk", "tile_ready", "hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# AHB-Lite fields that the slave ignores, as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "every transfer is taken as single, and protection and locking are not used"
+
+# load bridge and tile_ready crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_hclk_side.request_q", "u_bridge.u_seq_side.ack_q"]
+reason = "request toggle from hclk to clk_seq and acknowledge back, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocks.ready_q"]
+reason = "tile_ready, driven from the sample reset pipeline, reaches hclk only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_hclk_side.write_q", "u_bridge.u_hclk_side.wdata_q", "u_bridge.u_hclk_side.target_q", "u_bridge.u_hclk_side.address_q"]
+reason = "request fields held from the request toggle until the acknowledge, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_seq_side.response_rdata_q", "u_bridge.u_seq_side.response_error_q"]
+reason = "response held from the acknowledge toggle until the next request, taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.rdata_q"]
+to = ["scan_out"]
+reason = "the last register of a chain drives its scan_out port, which only the tester's strobe samples, in shift"
 
 # the bench's register checks, each on a copy with the register broken
 [[fault]]

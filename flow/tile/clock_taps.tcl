@@ -135,6 +135,15 @@ for { set level 1 } { $level < 5 } { incr level } {
   utl::info FLW 977 [format "clock-generation level %d: %d buffers, %.1f ps against %.1f" $level $count $arrival $target]
 }
 
+# shift clock
+# The partitions' scan_clk pins lie up to 400 um from the port, so a chain of repeaters runs west to east.
+set scan_pins {}
+foreach pin $channel_pins {
+  set scan_pin [[$pin getInst] findITerm scan_clk]
+  lappend scan_pins [list [lindex [[$pin getInst] getLocation] 0] $scan_pin]
+}
+buffer_scan_clock $root_cell [lmap entry [lsort -integer -index 0 $scan_pins] { lindex $entry 1 }]
+
 # The repairs that follow would resize or remove the hand-placed cells.
 global_connect
 detailed_placement
