@@ -66,3 +66,83 @@ Each run that decided something has a record beside this table. A run is named b
      - not run
      - 118,514
      - this table; a clean checkout of commit ae1456f, which also gave R1's figures again
+   * - R2
+     - channel
+     - GDS, with the repair on the routed database
+     - 0.8 (clk_dac), flow timing
+     - 0
+     - -50.5 (scan_clk, rst_sync to the first reset step), -0.6 (clk_dac)
+     - not read
+     - 0
+     - 22,977
+     - First full pass of both levels
+   * - R2
+     - tile
+     - GDS, with the repair on the routed database
+     - 7.7 (clk_smp), flow timing
+     - 0
+     - -5.9 (scan_clk)
+     - not read
+     - 0
+     - 118,514
+     - First full pass of both levels
+   * - F1
+     - channel
+     - whole sign-off of R2
+     - 17.8 (func, SS)
+     - 0
+     - -189 (shift, SS); functional +0.6 at FF
+     - 
+     - 0 (DRC deck)
+     - 22,977
+     - First full pass of both levels
+   * - F1
+     - tile
+     - whole sign-off of R2
+     - see the record
+     - 
+     - -205 (shift, SS)
+     - 
+     - see the record
+     - 118,514
+     - First full pass of both levels
+   * - R3
+     - channel
+     - GDS, scan_clk buffered
+     - 0.5 (clk_dac), flow timing
+     - 0
+     - -48.5 (scan_clk, the same path)
+     - not read
+     - 0
+     - 22,977
+     - First full pass of both levels
+   * - R3
+     - tile
+     - GDS, scan_clk repeaters, shift budgets of 4 ns
+     - 6.7 (clk_smp), flow timing
+     - 0
+     - -21.6 (scan_clk)
+     - not read
+     - 0
+     - 118,514
+     - First full pass of both levels
+   * - F2
+     - tile
+     - sign-off's timing, electrical, clock, SDC, structure and crossing checks on R3
+     - -0.5 (func, SS, rst_sync to channel 3)
+     - 
+     - -118 (shift, SS)
+     - 
+     - 
+     - 118,514
+     - First full pass of both levels
+   * - B2
+     - channel, tile
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bench hardening against the surviving mutants

@@ -4,11 +4,13 @@ design = "designs/channel.json"
 # 1 once the layout has its clock tree; the early run on a placed layout sets 0
 [vars]
 tree = "1"
+# the build folder, so that a layout built elsewhere can be judged
+build = "build"
 
 [files]
-synth = "build/channel/synth/1_2_yosys.v"
-def = "build/channel/flow/results/asap7/channel/base/6_final.def"
-gds = "build/channel/flow/results/asap7/channel/base/6_final.gds"
+synth = "$build/channel/synth/1_2_yosys.v"
+def = "$build/channel/flow/results/asap7/channel/base/6_final.def"
+gds = "$build/channel/flow/results/asap7/channel/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,11 +4,13 @@ design = "designs/tile.json"
 # 1 once the layout has its clock tree; the early run on a placed layout sets 0
 [vars]
 tree = "1"
+# the build folder, so that a layout built elsewhere can be judged
+build = "build"
 
 [files]
-synth = "build/tile/synth/1_2_yosys.v"
-def = "build/tile/flow/results/asap7/tile/base/6_final.def"
-gds = "build/tile/flow/results/asap7/tile/base/6_final.gds"
+synth = "$build/tile/synth/1_2_yosys.v"
+def = "$build/tile/flow/results/asap7/tile/base/6_final.def"
+gds = "$build/tile/flow/results/asap7/tile/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -20,9 +22,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "awg_channel"
-lef = "build/channel/views/awg_channel.lef"
-gds = "build/channel/flow/results/asap7/channel/base/6_final.gds"
-lib = { slow = "build/channel/views/awg_channel_slow.lib", typical = "build/channel/views/awg_channel_typical.lib", fast = "build/channel/views/awg_channel_fast.lib" }
+lef = "$build/channel/views/awg_channel.lef"
+gds = "$build/channel/flow/results/asap7/channel/base/6_final.gds"
+lib = { slow = "$build/channel/views/awg_channel_slow.lib", typical = "$build/channel/views/awg_channel_typical.lib", fast = "$build/channel/views/awg_channel_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -83,8 +85,8 @@ load_ff = 10
 # AHB-Lite fields that the slave ignores, as the interface specifies
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hmastlock"]
-reason = "every transfer is taken as single, and protection and locking are not used"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "every transfer is taken as single, protection and locking are not used, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
 # load bridge and tile_ready crossings
 [[crossing]]

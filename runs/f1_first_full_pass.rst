@@ -1,0 +1,82 @@
+First full pass of both levels
+==============================
+
+Runs R2 and R3 took both levels from synthesis to GDS with 8 threads, through the clock tree, detailed routing, a repair stage on the routed database and fill. Run F1 is the whole sign-off (``signoff run``, 4 cores) of each level on the layouts of R2, built from commit ac17a9f with the tool include of afd4aab. R3 (commit a7ea07e) answered some of F1's misses, and run F2 repeated sign-off's timing, electrical, clock, SDC, structure and crossing checks on its layouts (``-D build=`` pointing at R3's build folder). The layout pictures of R2 are runs/pictures/channel_final.png and tile_final.png.
+
+Causes and fixes on the way
+---------------------------
+
+- Sign-off timed the channel's clk_smp to clk_dac crossing at -221 ps, because its constraints gave the divided clocks no source latency. The functional constraints now set the measured arrival at clk_seq_o and clk_dac_o, plus the stub, as each divided clock's source latency, as the flow already did. Sign-off counts that as help (sdc no_help), which stays open as a tool item.
+- The flow's reports after routing had timed without the extracted wires, so R1's hold figures (-25 ps and -84 ps) were not real. The reports now read the extracted parasitics back.
+- Clock cells made by the flow had nets named as the cells, which broke sign-off's SPEF reading on 29 nets. Nets now take their own names.
+- The tile's router found no access point on 1,368 partition pins, because the channel's abstract blocks every layer over the block, its pins too. A window of 0.15 um is cut round each signal pin of the abstract (0.05 um left 320 pins without one).
+- The top's sample registers were delayed to a mean that included the partitions' pins at 145 ps, which put them at 1,095 ps and failed rst_sync setup by 264 ps. Macro pins now stay out of the domain means.
+- The scan flush found 4 of the channel's 8 chains and 7 of the top's broken: the 183 and 90 clock gates that synthesis adds had their test enable tied low. The floorplan's scan step now ties each to scan_en, and all 8 and 40 chains flush.
+- The tile's two table banks abutted, and their M4 supply pins broke spacing (2 router markers). They are now 1.08 um apart.
+- scan_clk met the root muxes with no buffer at both levels, and reached the far partitions at 0.64 ns of slew. R3 buffers it at its port and, at the tile, at each partition's pin in turn (F2: electrical passes at the tile).
+- hresetn reaches hresp through logic alone, so with 5 ns outside each way in shift that path had nothing (-362 ps). The functional ports get 4 ns each way in shift.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - channel, F1
+     - tile, F1
+     - tile, F2 (R3)
+   * - lock, design, size, placement, grid, macros, routing, parasitics, corners
+     - pass
+     - pass
+     - parasitics pass
+   * - bench, coverage, mutants, gatesim, rtl, equiv
+     - pass
+     - pass
+     -
+   * - drc, lvs
+     - pass (0 violations; 22,685 markers in the 11 rules that stock blocks break)
+     - lvs pass
+     -
+   * - crossings
+     - pass
+     - 121 unlisted
+     - pass
+   * - structure
+     - pass
+     - 9 unread AHB inputs
+     - htrans[0] unread (listed since)
+   * - slack
+     - shift hold -189 ps at SS (405 endpoints)
+     - shift hold -205 ps, shift output hold -143 ps, shift output setup -362 ps
+     - shift hold -118 ps, shift output hold -66 ps, func setup -0.5 ps
+   * - electrical
+     - scan_clk without a port buffer
+     - scan_clk slew 0.64 ns, no port buffer
+     - pass
+   * - clocks
+     - pass
+     - port skew 137 ps (rst_n register)
+     - port skew 143 ps
+   * - sdc
+     - divided-clock latency counted as help
+     - pass
+     - pass
+   * - power, ir
+     - pass: 32.9 mW, drop 0.31%
+     - stopped: the tile limits give fakeram_256x128 a power, which only the partitions hold
+     -
+
+From the channel's F1 report::
+
+    setup_slack_func_SS_ns 0.017758   hold_slack_func_FF_ns 0.000611
+    hold_slack_shift_SS_ns -0.189076  clock_latency_ns 0.7286  clock_skew_ns 0.5116
+    power_mw 32.93  ir_drop_pct 0.307  drc_violations 0  router_violations 0
+    SIGNOFF FAIL channel (not signed off): 25 passed; failed: slack, electrical, sdc
+
+Not run or not yet read: the tile's whole run F1 past lvs and mutants when this record was written (drc, faults and levels), and the channel's checks on R3's layout beyond the group named above. The channel's F2 run was started on R3 but its figures are not part of this record.
+
+Open after this pass
+--------------------
+
+Every miss is in signoff/pending. The main ones: shift-mode hold at both levels (scan_clk reaches the divided trees through the root muxes' test inputs about 150 ps before the sample tree), the insertion delay targets (channel trees of 590 and 720 ps at SS, the top's sequencer tree 840 ps), the rst_n register's port skew at the tile, and the tile's power limit.
