@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include scripts/physical.mk
+include scripts/flat.mk
 
 # function checks of sign-off on the sources
 bench-%:
@@ -82,7 +83,8 @@ signoff-%:
 	signoff run signoff/$*.toml
 
 # sign-off and the project's own checks on the final layouts and netlists
-SIGNOFF_OWN_CHECKS = scan-flush xprop-final divider-phase-final physical slvt-channel-final slvt-tile-final
+SIGNOFF_OWN_CHECKS = scan-flush xprop-final divider-phase-final physical slvt-channel-final slvt-tile-final \
+  flat-timing clock-report
 
 signoff: signoff-channel signoff-tile
 	@failed=0; \

@@ -1,0 +1,294 @@
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set sdc [readable FLAT_SDC [setting FLAT_SDC]]
+set prefix [setting FLAT_REPORT]
+
+# functional clocks, propagated; arrivals are taken without the on-chip-variation derates
+source $sdc
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+unset_timing_derate
+check_annotation
+
+set skew_partition 60.0
+set skew_tile 120.0
+set skew_crossing 120.0
+set targets [dict create clk_smp 650.0 clk_seq 765.0 clk_dac 765.0]
+set tolerance 30.0
+
+proc domain_of { clock } {
+  switch -glob -- $clock {
+    clk_smp { return clk_smp }
+    clk_seq - clk_seq_ch[0-9] { return clk_seq }
+    clk_dac_ch[0-9] { return clk_dac }
+    hclk { return hclk }
+  }
+  return ""
+}
+
+proc partition_of { pin } {
+  if { [regexp {^(u_channel_[0-9]+)/} [get_full_name $pin] -> partition] } {
+    return $partition
+  }
+  return top
+}
+
+# The dividers and the reset stages around them are clocked apart on purpose and are listed on their own.
+proc generation_member { pin } {
+  return [regexp {(^|/)u_clocks\.(u_divider|u_reset|u_reset_align)\.} [get_full_name $pin]]
+}
+
+set arrivals [dict create]
+
+# rising arrival of one clock at a clock pin, counted from that clock's source pin
+proc arrival { pin clock } {
+  set key "[get_full_name $pin] $clock"
+  if { [dict exists $::arrivals $key] } {
+    return [dict get $::arrivals $key]
+  }
+  dict set ::arrivals $key [measure_arrival $pin $clock]
+  return [dict get $::arrivals $key]
+}
+
+proc measure_arrival { pin clock } {
+  set clocks [lmap reaching [get_property $pin clocks] { get_name $reaching }]
+  if { $clocks == [list $clock] } {
+    return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 }]
+  }
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    failure "no rising arrival of $clock at [get_full_name $pin]"
+    return 0.0
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+
+# register sinks of every domain, by partition
+set sinks [dict create]
+set members {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set domain [domain_of $name]
+  if { $domain == "" } {
+    continue
+  }
+  foreach pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
+    if { [generation_member $pin] } {
+      lappend members [list [get_full_name $pin] $name [arrival $pin $name] [partition_of $pin]]
+      continue
+    }
+    dict lappend sinks $domain [list [partition_of $pin] [arrival $pin $name]]
+  }
+}
+
+proc statistics { values } {
+  set count [llength $values]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $count [expr { [tcl::mathop::+ {*}$values] / $count }] $low $high [expr { $high - $low }]]
+}
+
+set text [open $prefix.txt w]
+set table [open $prefix.csv w]
+puts $table "corner,record,partition,domain,register,sinks,mean_ps,min_ps,max_ps,spread_ps,limit_ps,target_ps,difference_ps,skew,insertion"
+
+puts $text "Clock report, corner $corner"
+puts $text ""
+puts $text "Arrivals are taken at the rising-edge register clock pins from the tile's clk_smp pin (hclk from its own"
+puts $text "pin), with propagated clocks and without the on-chip-variation derates. Clock gates, latches, macros and"
+puts $text "the clock-generation registers are not counted among the sinks. The insertion targets are set for the slow"
+puts $text "corner and have no tolerance in the specification. Means are compared with a window of $tolerance ps, the one"
+puts $text "that the Design plan (section Insertion delay and skew) allows, and a mean outside it is marked but does not"
+puts $text "fail the report. Only the skew limits fail it."
+puts $text "Tile parasitics: [expr { $tile_spef == "" ? "none, DEVELOPMENT RUN, top figures are not results" : $tile_spef }]"
+puts $text "RC corner: $rc_note"
+puts $text ""
+
+# one row of the text table and of the CSV; returns the mean's difference from its target
+proc domain_row { record partition domain values limit } {
+  lassign [statistics $values] count mean low high spread
+  set skew [expr { $spread <= $limit ? "pass" : "FAIL" }]
+  set target [expr { [dict exists $::targets $domain] ? [format %.0f [dict get $::targets $domain]] : "" }]
+  set difference [expr { $target == "" ? "" : [format %.1f [expr { $mean - $target }]] }]
+  set insertion [expr { $target == "" ? "-" : (abs($difference) > $::tolerance ? "outside" : "within") }]
+  puts $::text [format "%-11s %-8s %6d %8.1f %8.1f %8.1f %8.1f %6.0f %5s %7s %8s  %s" $partition $domain $count $mean \
+    $low $high $spread $limit $skew $target $difference $insertion]
+  puts $::table [join [list $::corner $record $partition $domain "" $count [format %.1f $mean] [format %.1f $low] \
+    [format %.1f $high] [format %.1f $spread] [format %.0f $limit] $target $difference [string tolower $skew] \
+    $insertion] ,]
+  if { $spread > $limit } {
+    failure "skew $partition $domain [format %.1f $spread] ps, limit [format %.0f $limit] ps"
+  }
+  return [list $spread $mean $difference]
+}
+
+set heading [format "%-11s %-8s %6s %8s %8s %8s %8s %6s %5s %7s %8s  %s" partition domain sinks mean min max spread limit \
+  skew target diff insertion]
+
+# insertion and skew per partition
+puts $text $heading
+set worst_partition {0.0 - -}
+foreach domain {clk_smp clk_seq clk_dac hclk} {
+  if { ![dict exists $sinks $domain] } {
+    failure "no sinks of $domain"
+    continue
+  }
+  set by_partition [dict create]
+  foreach sink [dict get $sinks $domain] {
+    dict lappend by_partition {*}$sink
+  }
+  foreach partition [lsort [dict keys $by_partition]] {
+    set spread [lindex [domain_row partition $partition $domain [dict get $by_partition $partition] $skew_partition] 0]
+    if { $spread > [lindex $worst_partition 0] } {
+      set worst_partition [list $spread $partition $domain]
+    }
+  }
+}
+puts $text ""
+
+# across the tile
+puts $text $heading
+set insertion {}
+set worst_tile {0.0 -}
+foreach domain {clk_smp clk_seq clk_dac hclk} {
+  if { ![dict exists $sinks $domain] } {
+    continue
+  }
+  lassign [domain_row tile tile $domain [lmap sink [dict get $sinks $domain] { lindex $sink 1 }] $skew_tile] \
+    spread mean difference
+  if { $spread > [lindex $worst_tile 0] } {
+    set worst_tile [list $spread $domain]
+  }
+  if { $difference != "" } {
+    lappend insertion [format "%s %.0f (%+.0f)" $domain $mean $difference]
+  }
+}
+puts $text ""
+
+# crossing register pairs between clk_smp and a divided clock, d = divided minus clk_smp arrival
+set sample [get_clocks clk_smp]
+set divided [get_clocks {clk_seq clk_seq_ch* clk_dac_ch*}]
+set pairs [dict create]
+set seen [dict create]
+
+# Endpoints are copied out first, because the arrival queries below free the path ends. Clock gates sit above
+# their subtrees on purpose and are not counted as crossing registers.
+set captures {}
+foreach {from to} [list $sample $divided $divided $sample] {
+  set ends [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]
+  puts "crossing endpoints from [lmap clock $from { get_name $clock }]: [llength $ends]"
+  foreach end $ends {
+    if { [$end is_check] && ![get_property [[get_property $end endpoint_clock_pin] instance] is_clock_gate] } {
+      lappend captures [list [get_property $end endpoint] [get_property $end endpoint_clock_pin] \
+        [get_name [get_property $end endpoint_clock]]]
+    }
+  }
+}
+
+foreach capture $captures {
+  lassign $capture endpoint capture_pin capture_clock
+  set capture_domain [domain_of $capture_clock]
+  foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
+    if { ![get_property $start is_register_clock] } {
+      continue
+    }
+    foreach reaching [get_property $start clocks] {
+      set launch_clock [get_name $reaching]
+      set launch_domain [domain_of $launch_clock]
+      if { $launch_domain == "" || $launch_domain == "hclk" || ($launch_domain == "clk_smp") == ($capture_domain == "clk_smp") } {
+        continue
+      }
+      set key "[get_full_name $start] [get_full_name $capture_pin]"
+      if { [dict exists $seen $key] } {
+        continue
+      }
+      dict set seen $key 1
+      set launch_time [arrival $start $launch_clock]
+      set capture_time [arrival $capture_pin $capture_clock]
+      set difference [expr { $capture_domain == "clk_smp" ? $launch_time - $capture_time : $capture_time - $launch_time }]
+      dict lappend pairs "[partition_of $capture_pin] $launch_domain>$capture_domain" [list $difference \
+        [get_full_name $start] $launch_clock $launch_time [partition_of $start] [get_full_name $capture_pin] \
+        $capture_clock $capture_time]
+    }
+  }
+}
+if { [dict size $pairs] == 0 } {
+  failure "no crossing register pairs found"
+}
+
+set crossings [open ${prefix}_crossings.csv w]
+puts $crossings "corner,launch_partition,launch_pin,launch_clock,launch_ps,capture_partition,capture_pin,capture_clock,capture_ps,difference_ps,limit_ps,status"
+puts $text "Crossing register pairs, d = divided-clock register arrival minus clk_smp register arrival. Clock gates are"
+puts $text "left out, the clock-generation registers are counted."
+puts $text [format "%-11s %-16s %7s %8s %8s %6s  %s" partition direction pairs "d min" "d max" limit status]
+set worst_crossing 0.0
+set pair_count 0
+set outliers {}
+foreach key [lsort [dict keys $pairs]] {
+  lassign $key partition direction
+  set list [dict get $pairs $key]
+  set low [tcl::mathfunc::min {*}[lmap pair $list { lindex $pair 0 }]]
+  set high [tcl::mathfunc::max {*}[lmap pair $list { lindex $pair 0 }]]
+  set broken 0
+  foreach pair $list {
+    lassign $pair difference launch_pin launch_clock launch_time launch_partition capture_pin capture_clock capture_time
+    set status [expr { abs($difference) <= $skew_crossing ? "pass" : "fail" }]
+    puts $crossings [join [list $corner $launch_partition $launch_pin $launch_clock [format %.1f $launch_time] $partition \
+      $capture_pin $capture_clock [format %.1f $capture_time] [format %.1f $difference] $skew_crossing $status] ,]
+    if { $status == "fail" } {
+      incr broken
+      lappend outliers $pair
+    }
+    set worst_crossing [expr { max($worst_crossing, abs($difference)) }]
+  }
+  incr pair_count [llength $list]
+  puts $text [format "%-11s %-16s %7d %8.1f %8.1f %6.0f  %s" $partition $direction [llength $list] $low $high $skew_crossing \
+    [expr { $broken ? "FAIL ($broken pairs)" : "pass" }]]
+  if { $broken } {
+    failure "crossing $partition $direction: $broken pairs beyond $skew_crossing ps, d from [format %.1f $low] to [format %.1f $high] ps"
+  }
+}
+close $crossings
+if { [llength $outliers] > 0 } {
+  puts $text "worst pairs"
+  set ranked [lsort -real -decreasing -index 0 [lmap pair $outliers { list [expr { abs([lindex $pair 0]) }] $pair }]]
+  foreach entry [lrange $ranked 0 9] {
+    set pair [lindex $entry 1]
+    puts $text [format "  %8.1f  %s -> %s" [lindex $pair 0] [lindex $pair 1] [lindex $pair 5]]
+  }
+}
+puts $text ""
+
+# clock-generation registers against the Design plan's arrivals, which are set for the slow corner
+set planned [dict create divider 400.0 seq_reset_q 640.0 dac_reset_q 640.0]
+foreach step {0 1 2 3 4 5 6 7 8 9 10} time {650 600 550 500 450 400 450 500 550 600 650} {
+  dict set planned "step_q\[$step\]" $time
+}
+puts $text "Clock-generation registers (planned arrival for the slow corner)"
+puts $text [format "  %-64s %-12s %8s %8s %8s" register clock arrival planned diff]
+foreach member [lsort -index 0 -dictionary $members] {
+  lassign $member pin clock time partition
+  set key [expr { [string match "*u_divider.*" $pin] ? "divider" : [lindex [regexp -inline {(step_q\[\d+\]|seq_reset_q|dac_reset_q)} $pin] 1] }]
+  set plan [expr { [dict exists $planned $key] ? [dict get $planned $key] : "" }]
+  set difference [expr { $plan == "" ? "" : [format %.1f [expr { $time - $plan }]] }]
+  puts $text [format "  %-64s %-12s %8.1f %8s %8s" $pin $clock $time $plan $difference]
+  puts $table [join [list $corner generation $partition [domain_of $clock] $pin 1 [format %.1f $time] \
+    "" "" "" "" $plan $difference - listed] ,]
+}
+puts $text ""
+close $table
+
+set summary [format "clocks %s: partition skew %.1f ps (%s %s), tile skew %.1f ps (%s), %d crossing pairs |d| up to %.1f ps, insertion %s" \
+  $corner {*}$worst_partition {*}$worst_tile $pair_count $worst_crossing [join $insertion {, }]]
+if { $development } {
+  append summary ", DEVELOPMENT (no tile parasitics)"
+}
+append summary [expr { [llength $failures] ? ": FAIL ([llength $failures] items)" : ": PASS" }]
+puts $text $summary
+close $text
+puts $summary
+exit [expr { [llength $failures] > 0 }]

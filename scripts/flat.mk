@@ -1,0 +1,88 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+FLAT_BUILD ?= $(BUILD)/flat
+FLAT_THREADS ?= 4
+FLAT_STA ?= sta
+FLAT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# routed levels; {corner} in a path is replaced by slow, typical or fast, for sign-off's own extraction
+# (build/signoff/NAME/layout/final.v and build/signoff/NAME/parasitics/{corner}.spef)
+flat_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+FLAT_CHANNEL_NETLIST ?= $(call flat_results,channel)/6_final.v
+FLAT_CHANNEL_SPEF ?= $(call flat_results,channel)/6_final.spef
+FLAT_TILE_NETLIST ?= $(call flat_results,tile)/6_final.v
+FLAT_TILE_SPEF ?= $(call flat_results,tile)/6_final.spef
+FLAT_RC_CORNER ?= the flow's own extraction with the kit's single rule set, one RC corner for every library corner
+FLAT_DEVELOPMENT ?= 0
+
+# the tile placed, before its tree and routing, with the routed channel
+FLAT_DEV = FLAT_BUILD=$(BUILD)/flat/dev FLAT_TILE_NETLIST=$(BUILD)/dev_netlists/tile_3_place.v \
+  FLAT_TILE_SPEF= FLAT_DEVELOPMENT=1
+
+FLAT_TIMING_RUNS = func-slow func-fast shift-slow shift-fast
+FLAT_CLOCK_CORNERS = slow typical fast
+flat_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+flat_sdc_func = constraints/tile_flat.sdc
+flat_sdc_shift = constraints/tile_flat_shift.sdc
+
+# one sta session: the corner, the script and the log; passes only on its PASS line
+define flat_session
+	mkdir -p $(dir $(3))
+	@start=$$(date +%s); \
+	FLAT_CORNER=$(1) FLAT_LIB_DIR=$(FLAT_LIB_DIR) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
+	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) FLAT_CHANNEL_SPEF=$(subst {corner},$(1),$(FLAT_CHANNEL_SPEF)) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(subst {corner},$(1),$(FLAT_TILE_SPEF)) \
+	FLAT_RC_CORNER="$(FLAT_RC_CORNER)" FLAT_WORK=$(FLAT_BUILD)/parasitics/$(basename $(notdir $(3))) $(4) \
+	$(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit $(2) > $(3) 2>&1; status=$$?; \
+	grep -E '^(FAIL|DEVELOPMENT|flat |clocks )' $(3) | head -40; \
+	echo "$(3): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -Eq '^(flat|clocks) .*: PASS$$' $(3)
+endef
+
+.PHONY: flat-timing clock-report flat-timing-fault clock-report-fault
+.PHONY: flat-timing-dev clock-report-dev flat-timing-fault-dev clock-report-fault-dev
+
+# setup and hold of the flat tile, one session for each mode and corner; every session runs
+flat-timing:
+	@failed=0; \
+	for run in $(FLAT_TIMING_RUNS); do $(flat_make) flat-timing-$$run || failed=1; done; \
+	test $$failed -eq 0
+
+flat-timing-%:
+	$(call flat_session,$(word 2,$(subst -, ,$*)),scripts/flat_timing.tcl,$(FLAT_BUILD)/timing/$*.log,\
+	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_SDC=$(or $(FLAT_SDC),$(flat_sdc_$(word 1,$(subst -, ,$*)))) \
+	  FLAT_REPORT=$(FLAT_BUILD)/timing/$*.rpt)
+
+# insertion delay, skew and crossings of every clock domain at every corner
+clock-report:
+	@failed=0; \
+	for corner in $(FLAT_CLOCK_CORNERS); do $(flat_make) clock-report-$$corner || failed=1; done; \
+	cat $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_BUILD)/clocks/$(corner).txt) > $(FLAT_BUILD)/clocks/clock_report.txt; \
+	test $$failed -eq 0
+
+clock-report-%:
+	$(call flat_session,$*,scripts/clock_report.tcl,$(FLAT_BUILD)/clocks/$*.log,\
+	  FLAT_SDC=$(flat_sdc_func) FLAT_REPORT=$(FLAT_BUILD)/clocks/$*)
+
+# Bad cases, each must fail for its own reason: a DAC output budget cut from 930 ps to 2600 ps, and the first
+# clock buffer in the partition that drives flip-flops delayed by a chain of six hold buffers.
+flat-timing-fault:
+	mkdir -p $(FLAT_BUILD)/fault
+	cp constraints/tile_flat.sdc $(FLAT_BUILD)/fault/
+	sed 's/-max 930 /-max 2600 /' constraints/tile_func.sdc > $(FLAT_BUILD)/fault/tile_func.sdc
+	grep -q -- '-max 2600 ' $(FLAT_BUILD)/fault/tile_func.sdc
+	! $(flat_make) flat-timing-func-slow FLAT_SDC=$(FLAT_BUILD)/fault/tile_flat.sdc \
+	  FLAT_BUILD=$(FLAT_BUILD)/fault
+	grep -q '^FAIL port dac0_word setup slack -' $(FLAT_BUILD)/fault/timing/func-slow.log
+
+clock-report-fault:
+	mkdir -p $(FLAT_BUILD)/fault
+	awk -v stages=6 -f scripts/delay_clock_leaf.awk $(FLAT_CHANNEL_NETLIST) $(FLAT_CHANNEL_NETLIST) $(FLAT_CHANNEL_NETLIST) \
+	  > $(FLAT_BUILD)/fault/channel.v
+	grep -q 'HB1xp67_ASAP7_75t_L clock_fault_5 ' $(FLAT_BUILD)/fault/channel.v
+	! $(flat_make) clock-report-slow FLAT_CHANNEL_NETLIST=$(FLAT_BUILD)/fault/channel.v \
+	  FLAT_BUILD=$(FLAT_BUILD)/fault
+	grep -q '^FAIL skew u_channel_0 ' $(FLAT_BUILD)/fault/clocks/slow.log
+
+$(addsuffix -dev,flat-timing clock-report flat-timing-fault clock-report-fault):
+	$(flat_make) $(@:-dev=) $(FLAT_DEV)
