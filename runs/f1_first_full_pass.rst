@@ -76,6 +76,31 @@ From the channel's F1 report::
 
 Not run or not yet read: the tile's whole run F1 past lvs and mutants when this record was written (drc, faults and levels), and the channel's checks on R3's layout beyond the group named above. The channel's F2 run was started on R3 but its figures are not part of this record.
 
+Flat timing and the clock report
+--------------------------------
+
+The project's own scripts (make flat-timing, make clock-report) read R2's routed netlists and the flow's extraction, one RC corner for every library corner, with the tile's SPEF joined to the partitions' port nets. Each was seen to fail on its bad case: a DAC output delay of 2,600 ps (port slack -264.6 ps) and six buffers behind one clk_dac leaf (skew 123.6 ps in channel 0, against 4.6 ps).
+
+::
+
+    flat func slow: setup -239.5 ps (clk_smp, 1 violating), hold 22.0 ps, port dac 153.5 ps, port fb 150.3 ps, port start 176.9 ps, unconstrained 0: FAIL
+    flat func fast: setup 34.2, hold 10.6 (clk_seq_ch3), port dac 72.7, port fb 58.4, port start 74.3, unconstrained 0: PASS
+    flat shift slow: setup 508.3, hold -229.5 ps (scan_clk, 1706 violating): FAIL
+    flat shift fast: setup 847.8, hold -193.7 ps (1788 violating): FAIL
+
+    partition   domain    sinks     mean      min      max   spread  limit  skew  target     diff
+    top         clk_smp       3    619.7    619.1    620.5      1.4     60  pass     650    -30.3
+    u_channel_0 clk_smp    4434    732.7    722.0    742.8     20.8     60  pass     650     82.7
+    u_channel_3 clk_smp    4434    705.0    694.2    715.0     20.8     60  pass     650     55.0
+    top         clk_seq     941    840.4    776.9    906.9    130.0     60  FAIL     765     75.4
+    u_channel_0 clk_seq    3128    861.0    847.0    901.9     54.9     60  pass     765     96.0
+    u_channel_0 clk_dac     128    873.2    869.7    874.3      4.6     60  pass     765    108.2
+    tile        clk_smp   17739    724.4    619.1    743.0    123.9    120  FAIL     650     74.4
+    tile        clk_seq   13453    852.5    776.9    906.9    130.0    120  FAIL     765     87.5
+    tile        clk_dac     512    865.6    843.1    875.2     32.1    120  pass     765    100.6
+
+The one functional setup miss in the flat view is rst_n to the pin register, whose budget counts from the tile-wide clk_smp mean, about 150 ps after that register. The shift hold misses are the clk_seq to clk_smp D paths inside the generators, as in sign-off. At the crossing register pairs the report gives the raw arrival difference, which includes the 115 ps that the insertion targets themselves put between clk_smp and the divided clocks: 110 to 151 ps for clk_seq to clk_smp and 130 to 213 ps for clk_smp to clk_dac in each channel, and 229 ps between the top's last reset step and its sequencer reset, against 120 ps. The figures per corner are in build/flat/clocks after a run; only these excerpts are committed.
+
 Open after this pass
 --------------------
 

@@ -17,6 +17,9 @@ Figures come from the runs named in the last column (see `runs/README.rst`). F1 
 | channel hold, shift | >= 0 | -189 ps at SS, 405 endpoints (open); -195 ps on R3 | F1, F2 |
 | channel clocks (tree, slew, port registers at the mean) | sign-off's clocks check | pass, 16 of 16 | F1 |
 | channel clock insertion from its clk_smp pin, SS | 650 ps less the top's trunk | clk_smp 590 ps, clk_seq 720 ps, clk_dac 729 ps | F1 |
+| insertion from the tile pin, SS, flat routed tile | 650 ps clk_smp, 765 ps divided | clk_smp 724 ps (channels 705 to 733), clk_seq 853 ps, clk_dac 866 ps | own clock report on R2 |
+| skew | 60 ps a domain in a partition, 120 ps across the tile | partitions 4.6 to 54.9 ps, top clk_seq 130 ps; tile clk_smp 123.9 ps, clk_seq 130 ps | own clock report on R2 |
+| flat timing, func | >= 0 | SS setup -239.5 ps (rst_n pin register only), FF hold +10.6 ps; DAC, feedback and start port budgets +58 to +177 ps | own flat timing on R2 |
 | channel DRC, LVS | clean | 0 violations; LVS pass | F1 |
 | channel static IR drop | shared out of 3% | 0.31% (2.1 mV) | F1 |
 | channel power on the workload | none | 32.9 mW, of which macros 28.8 mW | F1 |
@@ -45,7 +48,7 @@ Open, each in `signoff/pending`:
 
 - Shift-mode hold at both levels. scan_clk enters the divided root muxes' test inputs directly and reaches the sequencer tree about 150 ps before the sample tree, whose root carries the functional delay buffers; the flow leaves scan flops' D paths out of hold repair. The fix is a delay on scan_clk at those test inputs that matches the functional offset.
 - The divided clocks' measured source latency in the channel's constraints, which sign-off counts as help (a `tool:` row). Without it sign-off times clk_smp to clk_dac 220 ps early (-221 ps). Flat timing of the tile stands in for that check.
-- Insertion delay: the channel's own trees take 590 ps (clk_smp) and 720 ps (divided) at SS, so with the tile's trunk of about 140 ps the tile sees about 730 and 860 ps, against 650 and 765 ps. The top's own sequencer tree is 840 ps.
+- Insertion delay and skew across the tile: the channel's own trees take 590 ps (clk_smp) and 720 ps (divided) at SS, so the flat clock report finds 724 ps (clk_smp) and 853 to 866 ps (divided) from the tile pin, against 650 and 765 ps, and tile-wide skew of 123.9 ps (clk_smp) and 130 ps (clk_seq, from the top's own tree) against 120 ps.
 - At the tile: the rst_n port register's clock is 143 ps from its mean (port skew), rst_sync to the farthest partition misses setup by 0.5 ps, the forwarded DAC and feedback clocks are timed as data in shift, the load bridge's held fields miss shift hold (-118 ps), and the tile's power and IR checks stop because the specification's tile limits give a power to fakeram_256x128, which only the partitions hold. The tile's whole run F1 had not finished its DRC when this was written.
 - The frozen outline (91.584 x 241.92 um) is not yet in the flow settings.
 
