@@ -31,6 +31,7 @@ Figures come from the runs named in the last column (see `runs/README.rst`). F1 
 | SLVT share, routed | <= 32% | channel 11.3%, tile 0.2% | R2 |
 | partition utilization | 62% at RTL freeze | 59.8% final; the 62% outline is 91.584 x 241.92 um | R2, rtl_freeze |
 | channel width between partitions | <= 12 um | 11.52 um | R2 |
+| M7 left to the chip over the tile | a third of the tracks | 2,268 tracks under the keep-free pattern, none used; 5,045 of 6,804 clear of the tile's wires | own check m7-reservation on R2 |
 | tile outline | about 1.6:1, long edge south | 435.456 x 272.16 um (1.60) | R2 |
 | scan chains | flushed at both levels | 8 and 40 chains intact, 109 to 1,109 flops | own check scan-flush, R2 |
 | divider phase | all nine in phase | pass on RTL and on the final netlists, with a return from scan | own checks |
@@ -67,7 +68,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, the divider-phase and four-state reset simulations on the RTL, synthesis and an equivalence proof of each level, both levels through placement, clock tree, detailed routing and the repair on the routed database, the equivalence of each level's final netlist, the floorplan, SLVT, slack and router-DRC checks against `signoff/pending`, the scan flush, four-state and divider-phase checks on the final netlists, every own check's failing case, and `signoff run --early` on both placed levels. `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the channel and then the tile, and the own checks on their final layouts (scan flush, four-state reset, divider phase, utilization and outline, M7 reservation, IR sum, feedback latency, SLVT share).
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, the divider-phase and four-state reset simulations on the RTL, synthesis and an equivalence proof of each level, both levels through placement, clock tree, detailed routing and the repair on the routed database, the equivalence of each level's final netlist, the floorplan, SLVT, slack and router-DRC checks against `signoff/pending`, the scan flush, four-state and divider-phase checks on the final netlists, the failing cases of those and of the floorplan, SLVT, utilization, M7, IR-sum, feedback-latency and equivalence checks, and `signoff run --early` on both placed levels. `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the channel and then the tile, and the own checks on their final layouts (scan flush, four-state reset, divider phase, utilization and outline, M7 reservation, IR sum, feedback latency, SLVT share, flat timing of the tile and the per-domain clock report). The flat timing and clock report's failing cases are `make flat-timing-fault` and `make clock-report-fault`, outside CI.
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence tools that the build calls, and which step each one runs, are described in `tools/README.rst`.
 
