@@ -74,7 +74,11 @@ From the channel's F1 report::
     power_mw 32.93  ir_drop_pct 0.307  drc_violations 0  router_violations 0
     SIGNOFF FAIL channel (not signed off): 25 passed; failed: slack, electrical, sdc
 
-Not run or not yet read: the tile's whole run F1 past lvs and mutants when this record was written (drc, faults and levels), and the channel's checks on R3's layout beyond the group named above. The channel's F2 run was started on R3 but its figures are not part of this record.
+The tile's F1 run ended with 22 checks passed, DRC among them (0 violations; 87,159 markers in the 12 rules that stock blocks break), and its faults check saw the bench fail on each of the three broken register copies. Its levels check fails because the channel's own run is not PASS. The channel's checks on R3's layout (F2) were slack, electrical, clocks, SDC and parasitics: electrical now passes, shift hold is -195 ps, and the rest as in F1. The own IR-sum check fails, since the tile's report has no drop figure.
+
+::
+
+    SIGNOFF FAIL tile (not signed off): 22 passed; failed: structure, crossings, power, ir, slack, clocks, electrical, levels
 
 Flat timing and the clock report
 --------------------------------

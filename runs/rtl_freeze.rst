@@ -18,11 +18,11 @@ Cell counts
      - 49,757
      - 7,700
    * - tile's own logic (gittern_tile)
-     - 2,841 at first synthesis
+     - 2,851
      - 11,617
      -
 
-The channel counts come from sign-off's run F1 (synth_cells, placed_cells, registers). The tile's placed count comes from the SLVT check on its routed layout in run R2 and includes the scan_clk repeaters, clock tree, port and hold buffers.
+The synthesized counts come from sign-off's run F1 (synth_cells), as do the channel's placed cells and registers. The tile's placed count comes from the SLVT check on its routed layout in run R2 and includes the scan_clk repeaters, clock tree, port and hold buffers.
 
 Outline
 -------

@@ -14,3 +14,17 @@ channel,setup_slack_ns,0.017758
 channel,synth_cells,43003
 channel,timed_endpoints,32766
 channel,wire_length_um,345333
+tile,bench_channel_samples_per_smp_cycle,2
+tile,bench_feedback_latency_cycles,16
+tile,cell_area_um2,1350.47
+tile,core_area_um2,118514
+tile,die_area_um2,118514
+tile,excepted_endpoints,1568
+tile,exceptions,12
+tile,hold_slack_ns,-0.204646
+tile,max_delays_ns,11.333
+tile,period_ns,0.666666
+tile,setup_slack_ns,-0.362445
+tile,synth_cells,2851
+tile,timed_endpoints,7089
+tile,wire_length_um,184234

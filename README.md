@@ -4,7 +4,7 @@ Gittern-AWG is the real-time waveform sequencer tile of a quantum-control arbitr
 
 ![routed tile](runs/pictures/tile_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no router DRC, and the whole sign-off has run on both (run F1). The channel passes 25 of its checks, among them setup and hold in the functional mode at every corner, DRC, LVS, IR drop, gate-level simulation and equivalence; it fails shift-mode hold, and the divided clocks' source latency, which sign-off counts as help, is a listed tool item. Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen (`runs/rtl_freeze.rst`).
+The design is **not signed off**. Both levels are routed to GDS with no router DRC, and the whole sign-off has run on both (run F1). The channel passes 25 of its checks and the tile 22, among them setup and hold in the functional mode at every corner, DRC, LVS, IR drop, gate-level simulation and equivalence; it fails shift-mode hold, and the divided clocks' source latency, which sign-off counts as help, is a listed tool item. Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures come from the runs named in the last column (see `runs/README.rst`). F1 
 | skew | 60 ps a domain in a partition, 120 ps across the tile | partitions 4.6 to 54.9 ps, top clk_seq 130 ps; tile clk_smp 123.9 ps, clk_seq 130 ps | own clock report on R2 |
 | flat timing, func | >= 0 | SS setup -239.5 ps (rst_n pin register only), FF hold +10.6 ps; DAC, feedback and start port budgets +58 to +177 ps | own flat timing on R2 |
 | channel DRC, LVS | clean | 0 violations; LVS pass | F1 |
-| channel static IR drop | shared out of 3% | 0.31% (2.1 mV) | F1 |
+| static IR drop | 3% per rail, summed over both levels | channel 0.31% (2.1 mV); the tile's drop check stops on its power limit, so the own IR-sum check fails | F1 |
 | channel power on the workload | none | 32.9 mW, of which macros 28.8 mW | F1 |
 | tile router DRC, setup and hold in the flow | 0, >= 0 | 0; setup positive on every clock; hold -21.6 ps on scan_clk | R3 |
 | tile sign-off timing on R3 | >= 0 | functional setup -0.5 ps (rst_sync to channel 3), shift hold -118 ps, shift output hold -66 ps; electrical, SDC, crossings pass | F2 |
