@@ -34,6 +34,16 @@ scan-flush-fault:
 	SCAN_FLUSH_THREADS=$(GATE_THREADS) scripts/scan_flush_fault.sh $(GATE_BUILD)/scan_flush_fault \
 	  $(GATE_CHANNEL_NETLIST) $(SCAN_FLUSH_FAULT_CHAIN)
 
+# the select of one root mux tied to its functional value or cut, in the partition and at the top
+SCAN_FLUSH_FAULT_MUX ?= u_clocks.u_seq_mux
+scan-flush-mux-fault:
+	status=0; \
+	SCAN_FLUSH_THREADS=$(GATE_THREADS) scripts/scan_flush_mux_fault.sh $(GATE_BUILD)/scan_flush_mux_fault_channel \
+	  channel $(SCAN_FLUSH_FAULT_MUX) $(GATE_CHANNEL_NETLIST) || status=1; \
+	SCAN_FLUSH_THREADS=$(GATE_THREADS) scripts/scan_flush_mux_fault.sh $(GATE_BUILD)/scan_flush_mux_fault_tile \
+	  tile $(SCAN_FLUSH_FAULT_MUX) $(GATE_CHANNEL_NETLIST) $(GATE_TILE_NETLIST) || status=1; \
+	exit $$status
+
 xprop-final:
 	XPROP_THREADS=$(GATE_THREADS) tools/xprop.sh $(GATE_BUILD)/xprop_final $(GATE_TILE_NETLIST) $(GATE_CHANNEL_NETLIST)
 
@@ -45,4 +55,4 @@ divider-phase-final-fault:
 	DIVIDER_PHASE_THREADS=$(GATE_THREADS) scripts/divider_phase_final_fault.sh $(GATE_BUILD)/divider_phase_final_fault \
 	  $(GATE_TILE_NETLIST) $(GATE_CHANNEL_NETLIST)
 
-.PHONY: scan-flush scan-flush-fault xprop-final divider-phase-final divider-phase-final-fault
+.PHONY: scan-flush scan-flush-fault scan-flush-mux-fault xprop-final divider-phase-final divider-phase-final-fault

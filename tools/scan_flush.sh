@@ -17,11 +17,22 @@ esac
 mkdir -p "$out"
 list=$out/files.f
 : > "$list"
+netlists=()
 for netlist in "$@"; do
   [ -f "$netlist" ] || { echo "scan_flush: missing netlist $netlist"; exit 1; }
   echo "$netlist" >> "$list"
+  netlists+=(--netlist "$netlist")
 done
-printf '%s\n' tests/scan_flush.sv "tests/scan_flush_${level}_tb.sv" \
+
+# clock paths of the scan flops, and the root mux checks that the simulation runs
+rm -f "$out/clock_roots.sv"
+clocks=0
+python3 scripts/scan_clock_paths.py --level "$level" "${netlists[@]}" --scope "scan_flush_${level}_tb.dut" \
+  --checks "$out/clock_roots.sv" > "$out/clocks.log" 2>&1 || clocks=$?
+cat "$out/clocks.log"
+[ -f "$out/clock_roots.sv" ] || { echo "scan_flush: no root mux checks written"; exit 1; }
+
+printf '%s\n' tests/scan_flush.sv tests/clock_root_check.sv "$out/clock_roots.sv" "tests/scan_flush_${level}_tb.sv" \
   tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv >> "$list"
 scripts/kit_models.sh "$out"
 cat "$out/kit_models.f" >> "$list"
@@ -33,8 +44,14 @@ poppy sim -f "$list" --top "scan_flush_${level}_tb" -G "MAX_LENGTH=$max_length" 
 echo "scan_flush: $level simulated in $((SECONDS - start)) s"
 grep "scan chain" "$out/run.log" | head -n 20 || true
 grep -E "^ *chain  length|^ *[0-9]+ +([0-9]+|-) +(true|inverted|broken|corrupt)$|SCAN FLUSH" "$out/run.log" || true
-if [ "$status" -ne 0 ] || ! grep -q "^SCAN FLUSH PASS" "$out/run.log"; then
+grep -E "clock root |CLOCK ROOTS" "$out/run.log" | head -n 40 || true
+if [ "$status" -ne 0 ] || ! grep -q "^SCAN FLUSH PASS" "$out/run.log" ||
+  ! grep -q "^CLOCK ROOTS PASS" "$out/run.log"; then
   echo "scan_flush: $level FAIL (exit $status), see $out/run.log"
+  exit 1
+fi
+if [ "$clocks" -ne 0 ] || ! grep -q "^SCAN CLOCKS PASS" "$out/clocks.log"; then
+  echo "scan_flush: $level FAIL, scan flop clocks, see $out/clocks.log"
   exit 1
 fi
 echo "scan_flush: $level PASS"
