@@ -509,6 +509,8 @@ Every register except the clock-generation registers and the synchronizers is a 
 
 In shift mode, scan_mode selects scan_clk at every clock root through the clock-mux wrapper: clk_smp in each partition and at the top, the roots behind clk_seq_i and clk_dac_i, the top's clk_seq and hclk. The dividers are bypassed. scan_en selects shift. The shift leaves the dividers, every register and possibly the memories in an arbitrary state. A return from scan_mode to functional operation therefore requires a sample reset, which realigns the dividers, and an AHB reset, after which the memories are loaded again.
 
+The shift mode's constraints declare the copy of scan_clk that reaches each divided root through the loop exclusive with scan_clk, so the scan shift simulation of the final netlists checks the muxes that make it so. At each of the fifteen root muxes of the tile the select must be at its scan value whenever scan_mode is 1, and the output must equal scan_clk, with one rising edge for each of scan_clk, while a free-running clock drives the functional clock pins. A trace over the same netlists must find the clock pin of every scan flop reached from scan_clk through these muxes, buffers and clock gates that scan_en opens.
+
 Clock gates
 ~~~~~~~~~~~
 

@@ -7,15 +7,24 @@ module scan_flush_channel_tb #(
   logic       scan_clk;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic       scan_mode = 1'b1;
+  logic       functional_clk = 1'b0;
 
-  // Functional clocks and data inputs are held low and the resets inactive, so that no clock gate is
-  // opened by a reset and every gated register must shift through its test enable.
+  // edges on the half nanosecond, where neither scan_clk nor the root checks' samples fall
+  initial begin
+    #0.5;
+    forever #3 functional_clk = ~functional_clk;
+  end
+
+  // A free-running clock, never in step with scan_clk, drives every functional clock pin, and the root muxes
+  // must keep it off every register. Data inputs are held low and the resets inactive, so that no clock gate
+  // is opened by a reset and every gated register must shift through its test enable.
   awg_channel dut (
-    .clk_smp     (1'b0),
+    .clk_smp     (functional_clk),
     .clk_seq_o   (),
     .clk_dac_o   (),
-    .clk_seq_i   (1'b0),
-    .clk_dac_i   (1'b0),
+    .clk_seq_i   (functional_clk),
+    .clk_dac_i   (functional_clk),
     .rst_sync    (1'b0),
     .dac_word    (),
     .ld_req      (1'b0),
@@ -35,7 +44,7 @@ module scan_flush_channel_tb #(
     .sts_running (),
     .sts_busy    (),
     .scan_clk    (scan_clk),
-    .scan_mode   (1'b1),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b1),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
@@ -48,6 +57,11 @@ module scan_flush_channel_tb #(
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
+  );
+
+  clock_roots u_roots (
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode)
   );
 
 endmodule

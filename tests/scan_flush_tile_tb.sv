@@ -7,11 +7,20 @@ module scan_flush_tile_tb #(
   logic        scan_clk;
   logic [39:0] scan_in;
   logic [39:0] scan_out;
+  logic        scan_mode = 1'b1;
+  logic        functional_clk = 1'b0;
 
-  // Functional clocks and data inputs are held low and the resets inactive, so that no clock gate is
-  // opened by a reset and every gated register must shift through its test enable.
+  // edges on the half nanosecond, where neither scan_clk nor the root checks' samples fall
+  initial begin
+    #0.5;
+    forever #3 functional_clk = ~functional_clk;
+  end
+
+  // A free-running clock, never in step with scan_clk, drives clk_smp and hclk, and the root muxes must keep
+  // it off every register. Data inputs are held low and the resets inactive, so that no clock gate is opened
+  // by a reset and every gated register must shift through its test enable.
   gittern_tile dut (
-    .clk_smp      (1'b0),
+    .clk_smp      (functional_clk),
     .dac0_word    (),
     .dac1_word    (),
     .dac2_word    (),
@@ -25,7 +34,7 @@ module scan_flush_tile_tb #(
     .start_strobe (1'b0),
     .fb_clk       (),
     .tile_ready   (),
-    .hclk         (1'b0),
+    .hclk         (functional_clk),
     .hresetn      (1'b1),
     .hsel         (1'b0),
     .haddr        (32'd0),
@@ -42,7 +51,7 @@ module scan_flush_tile_tb #(
     .hresp        (),
     .rst_n        (1'b1),
     .scan_clk     (scan_clk),
-    .scan_mode    (1'b1),
+    .scan_mode    (scan_mode),
     .scan_en      (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
@@ -55,6 +64,11 @@ module scan_flush_tile_tb #(
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
+  );
+
+  clock_roots u_roots (
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode)
   );
 
 endmodule

@@ -57,7 +57,7 @@ Known weaknesses:
 
 - The channel's equivalence proof holds scan_mode at 0; with it free no register relation was found within an hour.
 - The load bridge clears its acknowledge on the sample reset. If the sample side answers less than about one hclk period before its reset, the transfer may end with ERROR although the write took place. The bench cannot provoke this at the pins.
-- In the tile's shift mode, each partition's divided-clock input gets a copy of scan_clk that is logically exclusive with scan_clk; there is no committed proof of that exclusion.
+- In the tile's shift mode, each partition's divided-clock input gets a copy of scan_clk that is logically exclusive with scan_clk. The exclusion rests on the scan flush of the final netlists, which checks every root mux in zero delay with scan_mode held at 1 and traces every scan flop's clock to scan_clk, not on a formal proof. Neither looks at glitches, or at scan_mode changing.
 - Seven mutants survive that the bench cannot see at the ports, each with its reason in `runs/b2_bench_hardening.rst`.
 - The flow's repair on the routed database undoes rounds whose worst endpoint does not improve, so one unrepairable endpoint (rst_sync to the first reset step in shift) holds back the channel's other hold repair.
 - The abstract of the channel blocks every layer over the block, and the flow cuts a window of 0.15 um round each signal pin for the top's router (scripts/abstract_pin_windows.py). The windows were checked only by the router's pin access and by the tile's sign-off DRC and LVS.
