@@ -10,7 +10,8 @@ set route_args [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPO
 # Routing spreads the trees that were balanced on estimated wires, mostly behind the clock gates.
 repair_clock_tree -max_skew $::env(ECO_MAX_SKEW) -judge_by skew -extract_args $extract_args -route_args $route_args
 
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args -route_args $route_args
+# A round is kept for any gain, so that one endpoint that does not improve holds back no other.
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -all_gains -extract_args $extract_args -route_args $route_args
 if { ![design_is_routed] } {
   error "nets left unrouted after the repair"
 }

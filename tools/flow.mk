@@ -45,7 +45,8 @@ orfs = $(if $(LAYPNR),,$(error laypnr is not on PATH))$(MAKE) --no-print-directo
   $(if $(filter tile,$(1)),PARTITION_LEFS=$(abspath $(CHANNEL_VIEWS)/awg_channel.lef) \
     PARTITION_SLOW_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_slow.lib) \
     PARTITION_FAST_VIEWS=$(abspath $(CHANNEL_VIEWS)/awg_channel_fast.lib) \
-    PARTITION_GDS=$(abspath $(call results,channel)/6_final.gds))
+    PARTITION_GDS=$(abspath $(call results,channel)/6_final.gds) \
+    CHANNEL_CLOCK_REPORT=$(abspath $(BUILD)/channel/flow/reports/asap7/channel/base/5_route_clock_arrivals.rpt))
 
 # hooks by the stage that first reads them
 CTS_HOOKS = flow/clock_tree.tcl flow/clock_procs.tcl flow/clock_report.tcl flow/post_cts.tcl

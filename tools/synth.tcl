@@ -45,7 +45,9 @@ set_port_buffer BUFx2_ASAP7_75t_R
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_tap_names
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Registers behind the RTL's own clock gates get no second gate: nested gates set the depth of the whole
+# sequencer tree, which is balanced against its deepest branch, and saved no area there.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates
 
 set options [list -top $top]
 foreach module [setting SYNTH_BLACKBOXES {}] {
