@@ -23,16 +23,3 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set shift_inputs [get_ports {rst_sync ld_req ld_write ld_addr[*] ld_wdata[*] fb_state[*] fb_valid fpt_valid fpt_data[*] start}]
 set_input_delay {*}$outside -max 5000 -add_delay $shift_inputs
 set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
-
-# Shift holds scan_en high, so a scan flop samples SI and never D while scan_clk runs, and every clock gate is
-# held open by its test enable. Capture under scan_clk is not a mode of this design, and its paths between the
-# sample and divided trees, which scan_clk reaches through different roots, would only block hold repair.
-# Sign-off's shift mode disables them by case analysis.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-  set clock_gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
-  set shift_unused [concat $scan_flop_data $clock_gate_enables]
-  if {[llength $shift_unused]} {
-    set_false_path -hold -from [get_clocks scan_clk] -to $shift_unused
-  }
-}

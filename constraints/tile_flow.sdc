@@ -29,16 +29,3 @@ set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
 set shift_outputs [get_ports {dac*_word[*] tile_ready hrdata[*] hreadyout hresp}]
 set_output_delay {*}$outside -max 4000 -add_delay $shift_outputs
 set_output_delay {*}$outside -min 0 -add_delay $shift_outputs
-
-# Shift holds scan_en high, so a scan flop samples SI and never D while scan_clk runs, and every clock gate is
-# held open by its test enable. Capture under scan_clk is not a mode of this design, and its paths between the
-# sample and divided trees, which scan_clk reaches through different roots, would only block hold repair.
-# Sign-off's shift mode disables them by case analysis.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-  set clock_gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
-  set shift_unused [concat $scan_flop_data $clock_gate_enables]
-  if {[llength $shift_unused]} {
-    set_false_path -hold -from [get_clocks scan_clk*] -to $shift_unused
-  }
-}

@@ -103,3 +103,39 @@ proc buffer_scan_clock { cell far_pins } {
   }
   utl::info FLW 986 "scan_clk buffered at its port and at [llength $far_pins] partition pins"
 }
+
+# where scan_clk must leave a root mux so that its tree keeps the functional offset to the sample tree in shift
+proc functional_test_arrival { mux clock sample_mux } {
+  set offset [expr { [slow_arrival [$mux findITerm Y] $clock] - [slow_arrival [$sample_mux findITerm Y] clk_smp] }]
+  return [expr { [slow_arrival [$sample_mux findITerm Y] scan_clk] + $offset }]
+}
+
+# insertion of a root mux's own tree, from its output to the domain mean
+proc tree_insertion { mux clock } {
+  return [expr { [lindex [domain_means slow $clock] 1] - [slow_arrival [$mux findITerm Y] $clock] }]
+}
+
+# buffers on a root mux's test input until scan_clk, or the copy of it that the mux output carries, leaves the
+# mux at a target arrival
+proc delay_test_input { mux test_clock target cell name } {
+  set test_pin [$mux findITerm B1]
+  set output [$mux findITerm Y]
+  set count 0
+  set arrival [slow_arrival $output $test_clock]
+  if { $arrival == {} } {
+    utl::error FLW 988 "$test_clock does not reach [$mux getName]"
+  }
+  set step 0
+  while { $arrival < $target - $step / 2 } {
+    set before $arrival
+    buffer_loads [$test_pin getNet] [list $test_pin] $cell ${name}$count [$mux getLocation]
+    incr count
+    set arrival [slow_arrival $output $test_clock]
+    set step [expr { $arrival - $before }]
+    if { $step <= 0 } {
+      utl::error FLW 979 "a buffer at the test input of [$mux getName] added no delay"
+    }
+  }
+  utl::info FLW 980 [format "%s test input delayed by %d buffers, %.1f ps against %.1f" \
+    [$mux getName] $count $arrival $target]
+}

@@ -35,6 +35,62 @@ if { [llength $dividers] == 0 || $step_count < 6 || $step_count > 11 } {
   utl::error FLW 973 "found [llength $dividers] divider registers and $step_count reset steps"
 }
 
+# dividers at the loop ports
+# Each divider goes next to its _o port, which sits beside clk_smp, with the output buffer and any inverter
+# between them. A divider left where the placer put it drove its output buffer over some 25 um of wire.
+set moved_dividers {}
+set loop_cells {}
+foreach port {clk_seq_o clk_dac_o} {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set driver [[[$bterm getNet] getFirstOutput] getInst]
+  set row 0
+  while { [lsearch -exact $dividers $driver] < 0 } {
+    if { [$driver findITerm A] == "NULL" || $row > 3 } {
+      utl::error FLW 978 "$port is not driven through buffers and inverters by a divider register"
+    }
+    $driver setLocation [expr { max([$pin_box xMin] - [[$driver getMaster] getWidth] / 2, 0) }] \
+      [expr { $row * [[$driver getMaster] getHeight] }]
+    lappend loop_cells $driver
+    incr row
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  $driver setLocation [expr { max([$pin_box xMin] - [[$driver getMaster] getWidth] / 2, 0) }] \
+    [expr { $row * [[$driver getMaster] getHeight] }]
+  lappend moved_dividers $driver
+  lappend loop_cells $driver
+}
+
+# SLVT for the dividers and the inverters behind them, which start every divided tree
+foreach inst $loop_cells {
+  if { [$inst isDoNotTouch] } {
+    continue
+  }
+  regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast_name
+  set fast_master [[ord::get_db] findMaster $fast_name]
+  if { $fast_master != "NULL" } {
+    $inst swapMaster $fast_master
+  }
+}
+
+# The dividers' next-state gates follow them, since a divider drives its output with an x1 cell.
+foreach divider $moved_dividers {
+  lassign [$divider getLocation] divider_x divider_y
+  foreach iterm [$divider getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$iterm isClocked] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 5 } {
+      continue
+    }
+    foreach neighbour [$net getITerms] {
+      set inst [$neighbour getInst]
+      if { $inst != $divider && [lsearch -exact $dividers $inst] < 0 && ![string match "*.u_buffer" [$inst getName]] } {
+        $inst setLocation $divider_x $divider_y
+      }
+    }
+  }
+}
+detailed_placement
+
 set x 0
 set y 0
 foreach inst $dividers {
@@ -86,10 +142,14 @@ if { [$block findBTerm clk_dac_i] != "NULL" } {
 }
 
 # chain steps
-# Each level adds buffers until it lies its share of the way from the dividers to the sample mean.
 set tap_arrival [slow_arrival [lindex [dict get $levels 0] 0] clk_smp]
 set smp_mean [lindex [domain_means slow clk_smp] 1]
-set step [expr { ($smp_mean - $tap_arrival) / 5 }]
+# The divided domains take their reset from the step on level 4, which must lie within the crossing bound of
+# their sinks, so level 4 goes CLOCK_RESET_LEAD before the latest divided mean, and the lower levels are spread
+# evenly below it.
+set divided_mean [tcl::mathfunc::max {*}[lmap clock {clk_seq clk_dac} { lindex [domain_means slow $clock] 1 }]]
+set top_level [expr { $divided_mean - $::env(CLOCK_RESET_LEAD) }]
+set step [expr { ($top_level - $tap_arrival) / 4 }]
 for { set level 1 } { $level < 5 } { incr level } {
   set later {}
   dict for {pin_level pins} $levels {
@@ -114,6 +174,14 @@ for { set level 1 } { $level < 5 } { incr level } {
 # shift clock
 # scan_clk drives the root muxes straight from its port, which sign-off wants behind a buffer.
 buffer_scan_clock $root_cell {}
+
+# In shift the divided trees take scan_clk straight at their muxes, about the loop's length ahead of the
+# sample tree. Delays at their test inputs restore the functional offset, so that the functional paths among
+# the trees, which are the capture paths of every scan test, keep the hold slack that they have in func.
+foreach {port clock} {clk_seq_i clk_seq clk_dac_i clk_dac} {
+  set mux [root_mux_of_port $port]
+  delay_test_input $mux scan_clk [functional_test_arrival $mux $clock $smp_mux] $tap_cell scan_${clock}_delay
+}
 
 # The repairs that follow would resize or remove the hand-placed cells.
 global_connect

@@ -1,13 +1,12 @@
 export PLATFORM = asap7
 
 # channel outline
-# From the first placed trial: 13,270 um2 of cells, taps and macros, plus
-# about 860 um2 expected from the tree, hold and setup repair, is 62% of
-# 22,800 um2, taken at the first estimate's aspect. The width is a multiple
-# of 0.576 um and the height of 4.32 um, so that every copy at the tile keeps
-# its pins on the tile's tracks.
-export CHANNEL_WIDTH = 93.312
-export CHANNEL_HEIGHT = 246.24
+# Frozen with the RTL: the cells, taps and macros of the freeze netlist as
+# placed, with the tree and repairs, fill 62% of 22,156 um2 at an aspect of
+# about 2.6:1. The width is a multiple of 0.576 um and the height of 4.32 um,
+# so that every copy at the tile keeps its pins on the tile's tracks.
+export CHANNEL_WIDTH = 91.584
+export CHANNEL_HEIGHT = 241.92
 
 # libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -64,6 +63,9 @@ export CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_TAP_BUFFERS = 1
 export CLOCK_DIVIDED_OFFSET = 115
+# The reset step that the divided domains sample lies this far before their mean (ps), inside the
+# specification's 120 ps crossing bound with room for routing.
+export CLOCK_RESET_LEAD = 105
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

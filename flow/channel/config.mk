@@ -28,5 +28,6 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # clock tree
 export CLOCK_DOMAINS = clk_smp clk_seq clk_dac
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT tree cells, for the insertion delay that the targets leave
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CLOCK_TAPS_TCL = $(HOOK_DIR)/clock_taps.tcl

@@ -1,9 +1,9 @@
 # Clock structure of the tile on the built trees. The partitions take clk_smp straight from the tile pin, and
-# delay cells at each partition's pin bring it to CHANNEL_CLOCK_ARRIVAL, where the partition's own tree starts.
-# The top's sample registers lie behind the root mux in tile_clocks and are delayed at the mux to
-# CLOCK_SMP_INSERTION. The divider and its reset steps leave the sample tree for a tap chain from the root mux,
-# which is delayed until the top's sequencer sinks reach CLOCK_DIVIDED_INSERTION, and the steps are spread
-# evenly between the divider and the sample mean.
+# delay cells at each partition's pin bring it to the sample target less the partition's own insertion.
+# The top's sample registers lie behind the root mux in tile_clocks and are delayed at the mux to the sample
+# target. The divider and its reset steps leave the sample tree for a tap chain from the root mux, which is
+# delayed until the top's sequencer sinks keep the partitions' offset, and the steps are spread evenly between
+# the divider and the step that the sequencer reset samples.
 source $::env(HOOK_DIR)/clock_report.tcl
 source $::env(HOOK_DIR)/clock_procs.tcl
 
@@ -13,14 +13,46 @@ set root_cell $::env(CLOCK_ROOT_CELL)
 set ::clock_cells {}
 
 # partition pins
-# All four pins are brought to the latest of them where the tree leaves one later than the target.
+# Each partition's clk_smp pin is brought to the sample target less the partition's own sample insertion, as its
+# routed run measured it at the slow corner, so that its sinks reach the target from the tile pin.
+set channel_means [dict create]
+set corner {}
+set report [open $::env(CHANNEL_CLOCK_REPORT)]
+foreach line [split [read $report] \n] {
+  regexp {^corner (\S+)} $line -> corner
+  if { $corner == "slow" && [regexp {^(clk_\S+)\s+\d+\s+([-0-9.]+)} $line -> domain mean] } {
+    dict set channel_means $domain $mean
+  }
+}
+close $report
+foreach domain {clk_smp clk_seq clk_dac} {
+  if { ![dict exists $channel_means $domain] } {
+    utl::error FLW 987 "no slow-corner $domain mean in $::env(CHANNEL_CLOCK_REPORT)"
+  }
+}
+set channel_offset [expr { max([dict get $channel_means clk_seq], [dict get $channel_means clk_dac]) \
+  - [dict get $channel_means clk_smp] }]
+# The partitions' offset between their sample and divided sinks is under the targets' 115 ps, so the sample
+# target is moved to where both domains lie equally far inside their windows. The routed tile comes out earlier
+# than the tree stage's estimate, by CLOCK_ROUTE_ALLOWANCE.
+set smp_target [expr { ($::env(CLOCK_SMP_INSERTION) + $::env(CLOCK_DIVIDED_INSERTION) - $channel_offset) / 2.0 }]
+set divided_target [expr { $smp_target + $channel_offset }]
+if { abs($smp_target - $::env(CLOCK_SMP_INSERTION)) > 30 || abs($divided_target - $::env(CLOCK_DIVIDED_INSERTION)) > 30 } {
+  utl::error FLW 990 [format "a partition offset of %.1f ps puts the means at %.1f and %.1f ps, not within 30 ps of %s and %s" \
+    $channel_offset $smp_target $divided_target $::env(CLOCK_SMP_INSERTION) $::env(CLOCK_DIVIDED_INSERTION)]
+}
+set smp_target [expr { $smp_target + $::env(CLOCK_ROUTE_ALLOWANCE) }]
+set divided_target [expr { $divided_target + $::env(CLOCK_ROUTE_ALLOWANCE) }]
+set pin_target [expr { $smp_target - [dict get $channel_means clk_smp] }]
 set channel_pins {}
-set pin_target $::env(CHANNEL_CLOCK_ARRIVAL)
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [$inst findITerm clk_smp] != "NULL" } {
     set pin [$inst findITerm clk_smp]
     lappend channel_pins $pin
-    set pin_target [expr { max($pin_target, [slow_arrival $pin clk_smp]) }]
+    if { [slow_arrival $pin clk_smp] > $pin_target } {
+      utl::error FLW 989 [format "%s/clk_smp arrives at %.1f ps, after its target of %.1f" [$inst getName] \
+        [slow_arrival $pin clk_smp] $pin_target]
+    }
   }
 }
 foreach pin $channel_pins {
@@ -90,14 +122,13 @@ foreach iterm [loads_of $smp_root] {
   }
 }
 set smp_tree [buffer_loads $smp_root $smp_loads $root_cell clk_smp_delay_root [list $mux_x $mux_y]]
-delay_root $smp_tree clk_smp $::env(CLOCK_SMP_INSERTION) clk_smp_delay [list $mux_x $mux_y]
+delay_root $smp_tree clk_smp $smp_target clk_smp_delay [list $mux_x $mux_y]
 
 # divider tap
-# Every buffer ahead of the group delays the top's sequencer tree by the same amount.
 set count 1
 set seq_mean [lindex [domain_means slow clk_seq] 1]
 set added 0
-while { $seq_mean < $::env(CLOCK_DIVIDED_INSERTION) - $added / 2 } {
+while { $seq_mean < $divided_target - $added / 2 } {
   set before $seq_mean
   set tap_net [buffer_loads $tap_net $group_pins $tap_cell clk_gen_tap$count $center]
   incr count
@@ -107,13 +138,17 @@ while { $seq_mean < $::env(CLOCK_DIVIDED_INSERTION) - $added / 2 } {
     utl::error FLW 984 "a buffer on the divider tap added no delay"
   }
 }
-utl::info FLW 985 [format "divider tap: %d buffers, clk_seq mean %.1f ps against %.1f" $count $seq_mean \
-  $::env(CLOCK_DIVIDED_INSERTION)]
+utl::info FLW 985 [format "divider tap: %d buffers, clk_seq mean %.1f ps against %.1f" $count $seq_mean $divided_target]
 
 # chain steps
 set tap_arrival [slow_arrival [lindex [dict get $levels 0] 0] clk_smp]
 set smp_mean [lindex [domain_means slow clk_smp] 1]
-set step [expr { ($smp_mean - $tap_arrival) / 5 }]
+# The divided domains take their reset from the step on level 4, which must lie within the crossing bound of
+# their sinks, so level 4 goes CLOCK_RESET_LEAD before the latest divided mean, and the lower levels are spread
+# evenly below it.
+set divided_mean [tcl::mathfunc::max {*}[lmap clock {clk_seq} { lindex [domain_means slow $clock] 1 }]]
+set top_level [expr { $divided_mean - $::env(CLOCK_RESET_LEAD) }]
+set step [expr { ($top_level - $tap_arrival) / 4 }]
 for { set level 1 } { $level < 5 } { incr level } {
   set later {}
   dict for {pin_level pins} $levels {
@@ -143,6 +178,19 @@ foreach pin $channel_pins {
   lappend scan_pins [list [lindex [[$pin getInst] getLocation] 0] $scan_pin]
 }
 buffer_scan_clock $root_cell [lmap entry [lsort -integer -index 0 $scan_pins] { lindex $entry 1 }]
+
+# In shift the top's sequencer tree takes scan_clk straight at its mux, ahead of the sample tree, and the hclk
+# tree leaves the sequencer tree early. Delays at their test inputs put the sequencer tree at its functional
+# offset and the hclk tree level with it, since the load bridge's paths run both ways between them.
+set seq_mux [$block findInst u_clocks.u_seq_mux.u_mux]
+if { $seq_mux == "NULL" } {
+  utl::error FLW 981 "no sequencer root mux u_clocks.u_seq_mux.u_mux"
+}
+set hclk_mux [root_mux_of_port hclk]
+delay_test_input $seq_mux scan_clk_seq [functional_test_arrival $seq_mux clk_seq $smp_mux] $tap_cell scan_clk_seq_delay
+set hclk_target [expr { [slow_arrival [$seq_mux findITerm Y] scan_clk_seq] + [tree_insertion $seq_mux clk_seq] \
+  - [tree_insertion $hclk_mux hclk] }]
+delay_test_input $hclk_mux scan_clk $hclk_target $tap_cell scan_hclk_delay
 
 # The repairs that follow would resize or remove the hand-placed cells.
 global_connect

@@ -42,10 +42,15 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # clock tree
 export CLOCK_DOMAINS = clk_smp clk_seq
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT tree cells, for the insertion delay that the targets leave
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CLOCK_TAPS_TCL = $(HOOK_DIR)/tile/clock_taps.tcl
 # Insertion from the tile pin at the slow corner (ps). A partition's pin gets the clk_smp target less the mean
 # insertion inside the partition.
 export CLOCK_SMP_INSERTION = 650
 export CLOCK_DIVIDED_INSERTION = 765
-export CHANNEL_CLOCK_ARRIVAL = 130
+# The routed tile of run R4 came out 12 ps (partition pins) to 40 ps (the top's sample registers) earlier than
+# the tree stage's estimate, and its reset chain 27 ps further than its sequencer tree; the targets at the tree
+# stage and the lead of the divided domains' reset step carry these differences.
+export CLOCK_ROUTE_ALLOWANCE = 20
+export CLOCK_RESET_LEAD = 80
