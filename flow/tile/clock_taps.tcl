@@ -170,6 +170,45 @@ for { set level 1 } { $level < 5 } { incr level } {
   utl::info FLW 977 [format "clock-generation level %d: %d buffers, %.1f ps against %.1f" $level $count $arrival $target]
 }
 
+# rst_n port register
+# Sign-off counts the rst_n budget from the mean of every clk_smp register of the top, the reset chain's
+# included, and wants the port register within a twentieth of the period of it. The register therefore leaves
+# the sample root for the chain level nearest that mean.
+set port_register {}
+set arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [regexp {pin_reset_q\\?\[0\\?\]} [$inst getName]] } {
+    set port_register $inst
+    continue
+  }
+  set arrival [slow_arrival $clock_pin clk_smp]
+  if { $arrival != {} } {
+    lappend arrivals $arrival
+  }
+}
+if { $port_register == {} } {
+  utl::error FLW 991 "no rst_n port register pin_reset_q\[0\]"
+}
+set register_mean [expr { [::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+set best_level {}
+dict for {level pins} $levels {
+  set arrival [slow_arrival [lindex $pins 0] clk_smp]
+  if { $best_level == {} || abs($arrival - $register_mean) < abs($best_arrival - $register_mean) } {
+    set best_level $level
+    set best_arrival $arrival
+  }
+}
+set clock_pin [$port_register findITerm CLK]
+set level_net [[lindex [dict get $levels $best_level] 0] getNet]
+$clock_pin disconnect
+$clock_pin connect $level_net
+utl::info FLW 992 [format "rst_n port register on chain level %s at %.1f ps, register mean %.1f ps" $best_level \
+  [slow_arrival $clock_pin clk_smp] $register_mean]
+
 # shift clock
 # The partitions' scan_clk pins lie up to 400 um from the port, so a chain of repeaters runs west to east.
 set scan_pins {}
