@@ -36,9 +36,14 @@ proc partition_of { pin } {
   return top
 }
 
-# The dividers and the reset stages around them are clocked apart on purpose and are listed on their own.
+# The dividers and the reset stages around them are clocked apart on purpose and are listed on their own, as is
+# any register that the flow hangs on their chain of taps (nets clk_gen_*), such as the top's rst_n register.
 proc generation_member { pin } {
-  return [regexp {(^|/)u_clocks\.(u_divider|u_reset|u_reset_align)\.} [get_full_name $pin]]
+  if { [regexp {(^|/)u_clocks\.(u_divider|u_reset|u_reset_align)\.} [get_full_name $pin]] } {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr { $net != "" && [regexp {(^|/)clk_gen_} [get_full_name $net]] }]
 }
 
 set arrivals [dict create]
@@ -263,21 +268,18 @@ if { [llength $outliers] > 0 } {
 }
 puts $text ""
 
-# clock-generation registers against the Design plan's arrivals, which are set for the slow corner
-set planned [dict create divider 400.0 seq_reset_q 640.0 dac_reset_q 640.0]
-foreach step {0 1 2 3 4 5 6 7 8 9 10} time {650 600 550 500 450 400 450 500 550 600 650} {
-  dict set planned "step_q\[$step\]" $time
-}
-puts $text "Clock-generation registers (planned arrival for the slow corner)"
-puts $text [format "  %-64s %-12s %8s %8s %8s" register clock arrival planned diff]
-foreach member [lsort -index 0 -dictionary $members] {
+# clock-generation registers, each with its step from the nearest earlier register of its partition's chain
+puts $text "Clock-generation registers (step: arrival less the nearest earlier one of the same partition and clock)"
+puts $text [format "  %-64s %-12s %8s %8s" register clock arrival step]
+set previous [dict create]
+foreach member [lsort -real -index 2 $members] {
   lassign $member pin clock time partition
-  set key [expr { [string match "*u_divider.*" $pin] ? "divider" : [lindex [regexp -inline {(step_q\[\d+\]|seq_reset_q|dac_reset_q)} $pin] 1] }]
-  set plan [expr { [dict exists $planned $key] ? [dict get $planned $key] : "" }]
-  set difference [expr { $plan == "" ? "" : [format %.1f [expr { $time - $plan }]] }]
-  puts $text [format "  %-64s %-12s %8.1f %8s %8s" $pin $clock $time $plan $difference]
+  set key "$partition $clock"
+  set step [expr { [dict exists $previous $key] ? [format %.1f [expr { $time - [dict get $previous $key] }]] : "" }]
+  dict set previous $key $time
+  puts $text [format "  %-64s %-12s %8.1f %8s" $pin $clock $time $step]
   puts $table [join [list $corner generation $partition [domain_of $clock] $pin 1 [format %.1f $time] \
-    "" "" "" "" $plan $difference - listed] ,]
+    "" "" "" "" "" $step - listed] ,]
 }
 puts $text ""
 close $table
