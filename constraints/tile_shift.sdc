@@ -37,6 +37,16 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
   -group [get_clocks scan_seq_ch0] -group [get_clocks scan_dac_ch0] -group [get_clocks scan_seq_ch1] -group [get_clocks scan_dac_ch1] \
   -group [get_clocks scan_seq_ch2] -group [get_clocks scan_dac_ch2] -group [get_clocks scan_seq_ch3] -group [get_clocks scan_dac_ch3]
 
+# forwarded clocks
+# The dividers keep running on scan_clk in this mode, so each DAC clock port carries scan_clk divided by four and
+# fb_clk scan_clk divided by two. They are clocks for the chip, not data, and get no output budget.
+foreach channel {0 1 2 3} {
+  create_generated_clock -name scan_dac_fwd$channel -source [get_ports scan_clk] -master_clock scan_clk -divide_by 4 [get_ports dac${channel}_clk]
+}
+create_generated_clock -name scan_seq_fwd -source [get_ports scan_clk] -master_clock scan_clk -divide_by 2 [get_ports fb_clk]
+set_clock_uncertainty -setup 150 [get_clocks {scan_dac_fwd* scan_seq_fwd}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_dac_fwd* scan_seq_fwd}]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -50,7 +60,7 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set shift_inputs [get_ports {rst_n fb_state[*] fb_valid start_strobe hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
-set shift_outputs [get_ports {dac*_word[*] dac*_clk fb_clk tile_ready hrdata[*] hreadyout hresp}]
+set shift_outputs [get_ports {dac*_word[*] tile_ready hrdata[*] hreadyout hresp}]
 set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max 4000 $shift_outputs

@@ -42,3 +42,7 @@ fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_channel_samples_per_smp_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 22160

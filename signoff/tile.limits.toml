@@ -72,9 +72,12 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power.macro_mw]
-fakeram_256x128 = 4.0
 fakeram_256x64 = 2.0
 
 [[goal]]
 figure = "bench_channel_samples_per_smp_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 113860

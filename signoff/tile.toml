@@ -40,6 +40,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# forwarded clocks in shift, at the dividers' division of scan_clk
+[[timing.clock]]
+name = "scan_dac_fwd*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name = "scan_seq_fwd"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.150]
+
 # ports that the specification leaves to the design
 [[timing.port]]
 name = ["rst_n"]
@@ -73,7 +86,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["dac*_word*", "dac*_clk", "fb_clk", "tile_ready", "hrdata*", "hreadyout", "hresp"]
+name = ["dac*_word*", "tile_ready", "hrdata*", "hreadyout", "hresp"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
