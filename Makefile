@@ -63,7 +63,7 @@ CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xpr
   equiv-channel-final channel-views physical-cases \
   tile-place slack-tile-place tile-check slack-tile-cts slack-tile-route drc-tile-route equiv-tile-final \
   check-floorplan-case slvt-channel slvt-tile slvt-case \
-  scan-flush scan-flush-fault xprop-final divider-phase-final divider-phase-final-fault \
+  scan-flush scan-flush-fault scan-flush-mux-fault xprop-final divider-phase-final divider-phase-final-fault \
   early-channel early-tile
 
 ci:
