@@ -193,7 +193,7 @@ At the top, the generated clocks clk_seq_ch\ *N* and clk_dac_ch\ *N* are created
 Insertion delay and skew
 ------------------------
 
-Insertion delay counts from the tile pin clk_smp. The mean over the sinks of a domain must lie within 30 ps of 650 ps for clk_smp and of 765 ps for every divided clock, to match the neighbour tiles. The budget at SS is as follows.
+Insertion delay counts from the tile pin clk_smp. The mean over the sinks of a domain must lie within 30 ps of 650 ps for clk_smp and of 765 ps for every divided clock, to match the neighbour tiles. The structure below was built from the sink distribution of the routed partition, and the figures are those of run R4 at SS.
 
 .. list-table::
    :header-rows: 1
@@ -201,27 +201,29 @@ Insertion delay counts from the tile pin clk_smp. The mean over the sinks of a d
    * - segment
      - clk_smp sinks (ps)
      - divided sinks (ps)
-   * - top trunk, tile pin to the partition's clk_smp pin
-     - 250
-     - 250
-   * - partition pin to the divider tap on the clk_smp tree
+   * - top trunk and delay cells, tile pin to the partition's clk_smp pin
+     - 272 to 282
+     - 272 to 282
+   * - pin to the root mux and the divider tap
      -
-     - 150
-   * - divider clock-to-output (85 ps), ``_o`` and ``_i`` port buffers with the stub, scan clock mux
+     - 73
+   * - divider clock-to-output, inverter and ``_o`` buffer, stub, ``_i`` pin and scan clock mux
      -
-     - 185
-   * - tree to the sinks
-     - 400
-     - 180
+     - 149
+   * - tree from the root mux to the sinks
+     - 349 with the root delays
+     - 261 (clk_seq), 268 (clk_dac)
    * - mean arrival
-     - 650
-     - 765
+     - 659 (632 to 663 by partition)
+     - 749 (clk_seq), 756 (clk_dac)
 
-Inside the partition the budget is 400 ps to clk_smp sinks and 515 ps to divided sinks. The divided path (185 ps) and a tree that reaches the partition's north edge (about 150 ps) do not fit in the 115 ps between the two targets. A divider balanced like any clk_smp sink would put the divided sinks near 650 + 185 + 150 = 985 ps. Each divider is therefore an early tap of the clk_smp tree, about 150 ps after the partition pin and about 250 ps ahead of the clk_smp mean. The divided tree then gets 180 ps, of which 30 ps is left for balancing. The top's divider is tapped from its own clk_smp tree in the same way.
+Inside the partition the sample sinks lie 390 ps and the divided sinks 483 to 490 ps after the partition pin. Each divider is an early tap of the sample tree, right behind the root mux, and stands with its inverter and output buffer next to its ``_o`` pin, in SLVT. Placed where the placer left it, a divider drove its output buffer with an x1 cell over 25 um of wire, and the divided path from the partition pin up to the ``_o`` pin took 392 ps. Beside the port it took 242 ps, and 187 ps in SLVT. The divided trees are built from SLVT buffers. Synthesis puts no clock gate behind the RTL's own gates, since the tree builder balances every branch against its deepest one, and a nested gate made the sequencer tree 12 levels deep. The sample tree is delayed at its root until its sinks lie CLOCK_DIVIDED_OFFSET (115 ps) before the sequencer sinks on estimated wires. After routing the offset is 93 ps (clk_seq) and 100 ps (clk_dac).
 
-Skew is at most 60 ps per domain within a partition and 120 ps across the tile, over every sink outside the clock-generation group. A domain's sinks therefore lie in a window of mean ± 30 ps, 620 to 680 ps for clk_smp and 735 to 795 ps for the divided clocks. Sinks taken anywhere in their windows could differ by up to 175 ps, more than the 120 ps that the specification allows between clk_smp and a divided clock at a crossing register. The crossing registers are therefore placed deliberately. Every clk_smp register that launches to or captures from a divided clock sits at the late end of its window, and every divided-clock crossing register at the early end. The difference *d* between the divided and the clk_smp register of a crossing pair is then 735 − 680 = 55 ps nominally. With both means anywhere within their 30 ps tolerance it lies between −5 and 115 ps. The project's clock report lists *d* at every crossing pair.
+The top brings each partition's clk_smp pin to a sample target less the partition's own sample insertion, which the tile's flow reads from the partition's routed clock report. Because the partition's offset is below 115 ps, the target is set midway, where the sample and divided means lie equally far inside their windows, and the top's own sequencer sinks get the partition's offset. The routed top came out 12 to 40 ps earlier than the estimate at the tree stage, and the targets there carry an allowance of 20 ps (CLOCK_ROUTE_ALLOWANCE).
 
-Crossing paths are timed at their synchronous ratio, so the tightest are one clk_smp period, 667 ps. Their margins before the data path are computed at SS with the larger uncertainty of the two clocks and 5% OCV on the clock paths below the partition pin (5% of 485 ps and of 430 ps, 46 ps in all).
+Skew is at most 60 ps per domain within a partition and 120 ps across the tile, over every sink outside the clock-generation group. Run R4 gives 24.6 ps within a partition (clk_smp), 15.4 ps for the top's clk_seq and 43.8 ps across the tile at SS. The difference *d* between the divided and the clk_smp register of a crossing pair must be at most 120 ps, offset included. With the partition's offset below 115 ps and spreads of 25 ps (clk_smp) and 18 ps (clk_seq), *d* lies between 50 and 108 ps at every one of the 3,481 pairs, so no crossing register needed a leaf buffer. The project's clock report lists *d* at every pair.
+
+Crossing paths are timed at their synchronous ratio, so the tightest are one clk_smp period, 667 ps. Their margins before the data path are computed at SS with the larger uncertainty of the two clocks and 5% OCV on the clock paths below the partition pin (5% of about 490 and 390 ps, 44 ps in all), for the measured range of *d*.
 
 .. list-table::
    :header-rows: 1
@@ -229,88 +231,67 @@ Crossing paths are timed at their synchronous ratio, so the tightest are one clk
    * - direction
      - check
      - margin
-     - nominal, d = 55 ps
-     - worst case of d
+     - at d = 50 ps
+     - at d = 108 ps
    * - clk_seq to clk_smp (waveform words)
      - setup
-     - 667 − d − 30 − 46
-     - 536 ps
-     - 476 ps at d = 115
+     - 667 − d − 30 − 44
+     - 543 ps
+     - 485 ps
    * - clk_seq to clk_smp
      - hold
-     - d − 8 − 46
-     - +1 ps
-     - −59 ps at d = −5
-   * - clk_smp to clk_seq
+     - d − 8 − 44
+     - −2 ps
+     - +56 ps
+   * - clk_smp to clk_seq or clk_dac
      - setup
-     - 667 + d − 30 − 46
-     - 646 ps
-     - 586 ps at d = −5
-   * - clk_smp to clk_dac (DAC word)
-     - setup
-     - 667 + d − 60 − 46
-     - 616 ps
-     - 556 ps at d = −5
+     - 667 + d − 60 − 44
+     - 613 ps
+     - 671 ps
    * - clk_smp to clk_seq or clk_dac
      - hold
-     - −d − 8 − 46
-     - −109 ps
-     - −169 ps at d = 115
+     - −d − 8 − 44
+     - −102 ps
+     - −160 ps
 
-A setup margin is what the data path may take, clock-to-output, logic, wire and setup time included, at its late derate. A negative hold margin is the least delay that the data path must have at its early derate, so the crossings from clk_smp into the divided clocks need up to 169 ps of clock-to-output, wire and hold buffers. At FF the insertion delays and these offsets shrink together, and hold is repaired there as well.
+A setup margin is what the data path may take, clock-to-output, logic, wire and setup time included, at its late derate. A negative hold margin is the least delay that the data path must have at its early derate, so the crossings from clk_smp into the divided clocks need up to 160 ps of clock-to-output, wire and hold buffers. At FF the insertion delays and these offsets shrink together, and hold is repaired there as well.
+
+In shift, scan_clk enters every root mux of a level. The divided roots' test inputs are delayed until scan_clk leaves them with the same offset to the sample root mux as the divided clocks have in func, and the top's hclk root until its tree ends level with the top's sequencer tree, since the load bridge's paths run both ways between them. The functional paths between the trees, which are the capture paths of every scan test, then keep their functional skew in shift.
 
 Clock-generation group
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The dividers and the reset stages around them are clock-generation registers. They form a group of their own, outside the skew groups, with the written offsets below. rst_sync is captured by s0 at the clk_smp mean, because s0 is a port register and the sign-off clock check holds port registers close to the domain mean. The chain then steps down to the divider tap through registers on intermediate taps no more than 60 ps apart, so that no path of the chain loses more than 60 ps of setup to skew. From 650 ps to the tap at 400 ps that is five steps of 50 ps. Behind the tap the chain climbs back in steps of 50 ps, which cost hold margin only. rst_seq and rst_dac are clocked from early taps of their divided trees, about 55 ps after the divided roots at 585 ps, so that s9 reaches them in one step.
+The dividers and the reset stages around them are clock-generation registers. They form a group of their own, outside the skew groups. rst_sync is captured by s0 on the tree at the clk_smp mean, because s0 is a port register and the sign-off clock check holds port registers close to the domain mean. The chain then steps down to the divider tap through registers on intermediate taps and climbs back. rst_seq and rst_dac sample s9, which therefore sits on the tap level that lies CLOCK_RESET_LEAD before the divided mean (105 ps in a partition, 80 ps at the top, where the chain came out 27 ps further ahead of its routed sequencer tree than the estimate said), and the lower levels are spread evenly between the tap and that level. s10 is on the tree. At the top the rst_n port register sits on the chain level nearest the mean of the top's clk_smp registers, because sign-off counts the rst_n budget from that mean, which includes the chain.
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - clock
-     - planned arrival at SS (ps from the tile pin)
-   * - s0
-     - clk_smp
-     - 650
-   * - s1
-     - clk_smp
+     - level
+     - arrival at SS in channel 0, run R4 (ps from the tile pin)
+   * - both divider registers, s5
+     - tap
+     - 347
+   * - s4, s6
+     - 1
+     - 424
+   * - s3, s7
+     - 2
+     - 524
+   * - s2, s8
+     - 3
      - 600
-   * - s2
-     - clk_smp
-     - 550
-   * - s3
-     - clk_smp
-     - 500
-   * - s4
-     - clk_smp
-     - 450
-   * - s5 and both divider registers
-     - clk_smp
-     - 400
-   * - s6
-     - clk_smp
-     - 450
-   * - s7
-     - clk_smp
-     - 500
-   * - s8
-     - clk_smp
-     - 550
-   * - s9
-     - clk_smp
-     - 600
-   * - s10
-     - clk_smp
-     - 650
-   * - rst_seq
-     - clk_seq
-     - 640
-   * - rst_dac
-     - clk_dac
-     - 640
+   * - s1, s9
+     - 4
+     - 699
+   * - s0, s10
+     - tree
+     - 653
+   * - rst_seq, rst_dac
+     - divided trees
+     - 750, 760
 
-The divider tap must lie within 30 ps of its planned arrival, and any two registers of the chain that a path joins must lie within 60 ps of each other. rst_seq and rst_dac drive their domains' reset nets, whose buffer trees supply the hold delay that their early clocks take away. The clock report lists each member's arrival against this table.
+The plan asks for steps of at most 60 ps, so that no path of the chain loses more than that to skew. The span from the tap to s9 is the divided path from the tap less CLOCK_RESET_LEAD, about 350 ps after routing, so four levels give steps of 76 to 100 ps, the buffers' granularity deciding which. That miss is listed among the open items. It costs setup on the descending half of the chain, which has a single register-to-register hop each, and hold on the ascending half, which repair pads. The clock report lists each member's arrival and step.
 
 Port budgets
 ------------
@@ -507,7 +488,7 @@ Scan
 
 Every register except the clock-generation registers and the synchronizers is a scan flop, in eight chains in each partition and eight at the top, forty at the tile. The dividers, the reset steps that align them, the rst_n pin registers and the two-register synchronizers stay out of the chains (15 registers in each partition and 21 at the top), because shifting them would move the dividers' phase or put a chain's end on a synchronizer's first stage. The clock gates that synthesis adds have their test enable tied low, and the floorplan's scan step connects each to scan_en. Tile chains 8\ *N* to 8\ *N* + 7 run through channel *N* and chains 32 to 39 through the top. Chains are stitched by location within one clock tree, and a lockup latch separates trees where a chain crosses between them. No chain ends on a synchronizer's first stage. The kit's scan flops have no reset, so every register uses a synchronous reset. ASAP7's scan flop has only an inverted output, so chains may invert, and the scan shift simulation allows for that.
 
-In shift mode, scan_mode selects scan_clk at every clock root through the clock-mux wrapper: clk_smp in each partition and at the top, the roots behind clk_seq_i and clk_dac_i, the top's clk_seq and hclk. The dividers are bypassed. scan_en selects shift. The shift leaves the dividers, every register and possibly the memories in an arbitrary state. A return from scan_mode to functional operation therefore requires a sample reset, which realigns the dividers, and an AHB reset, after which the memories are loaded again.
+In shift mode, scan_mode selects scan_clk at every clock root through the clock-mux wrapper: clk_smp in each partition and at the top, the roots behind clk_seq_i and clk_dac_i, the top's clk_seq and hclk. The dividers keep running on scan_clk, but no register takes their output as a clock. scan_en selects shift. The shift leaves the dividers, every register and possibly the memories in an arbitrary state. A return from scan_mode to functional operation therefore requires a sample reset, which realigns the dividers, and an AHB reset, after which the memories are loaded again.
 
 The shift mode's constraints declare the copy of scan_clk that reaches each divided root through the loop exclusive with scan_clk, so the scan shift simulation of the final netlists checks the muxes that make it so. At each of the fifteen root muxes of the tile the select must be at its scan value whenever scan_mode is 1, and the output must equal scan_clk, with one rising edge for each of scan_clk, while a free-running clock drives the functional clock pins. A trace over the same netlists must find the clock pin of every scan flop reached from scan_clk through these muxes, buffers and clock gates that scan_en opens.
 

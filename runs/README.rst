@@ -146,3 +146,43 @@ Each run that decided something has a record beside this table. A run is named b
      - 
      - 
      - Bench hardening against the surviving mutants
+   * - R4
+     - channel
+     - GDS on the frozen outline, new clock structure
+     - 12.2 (clk_seq), flow timing
+     - 0
+     - 17.2 (clk_smp and scan_clk)
+     - not read
+     - 0
+     - 22,156
+     - Closure on the frozen outline
+   * - R4
+     - tile
+     - GDS on the frozen outline, new clock structure
+     - 38.3 (clk_seq), flow timing
+     - 0
+     - 15.2 (scan_clk_seq)
+     - not read
+     - 0
+     - 113,856
+     - Closure on the frozen outline
+   * - F3
+     - channel
+     - whole sign-off of R4
+     - 10.9 (func, SS)
+     - 0
+     - 16.9 (FF, both modes)
+     -
+     - 0 (DRC deck)
+     - 22,156
+     - Closure on the frozen outline
+   * - F3
+     - tile
+     - whole sign-off of R4
+     - see the record
+     -
+     - see the record
+     -
+     - see the record
+     - 113,856
+     - Closure on the frozen outline
