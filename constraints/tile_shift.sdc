@@ -38,12 +38,13 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
   -group [get_clocks scan_seq_ch2] -group [get_clocks scan_dac_ch2] -group [get_clocks scan_seq_ch3] -group [get_clocks scan_dac_ch3]
 
 # forwarded clocks
-# The dividers keep running on scan_clk in this mode, so each DAC clock port carries scan_clk divided by four and
-# fb_clk scan_clk divided by two. They are clocks for the chip, not data, and get no output budget.
+# The partitions' dividers keep running on scan_clk in this mode, so each DAC clock port carries scan_clk divided
+# by four. fb_clk is taken behind the top's sequencer mux and carries scan_clk itself. They are clocks for the
+# chip, not data, and get no output budget.
 foreach channel {0 1 2 3} {
   create_generated_clock -name scan_dac_fwd$channel -source [get_ports scan_clk] -master_clock scan_clk -divide_by 4 [get_ports dac${channel}_clk]
 }
-create_generated_clock -name scan_seq_fwd -source [get_ports scan_clk] -master_clock scan_clk -divide_by 2 [get_ports fb_clk]
+create_generated_clock -name scan_seq_fwd -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports fb_clk]
 set_clock_uncertainty -setup 150 [get_clocks {scan_dac_fwd* scan_seq_fwd}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_dac_fwd* scan_seq_fwd}]
 

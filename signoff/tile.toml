@@ -40,7 +40,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# forwarded clocks in shift, at the dividers' division of scan_clk
+# forwarded clocks in shift: the partitions' dividers divide scan_clk by four, and fb_clk carries scan_clk itself
 [[timing.clock]]
 name = "scan_dac_fwd*"
 modes = ["shift"]
@@ -50,7 +50,7 @@ uncertainty_ns = [0.008, 0.150]
 [[timing.clock]]
 name = "scan_seq_fwd"
 modes = ["shift"]
-period_ns = 20.0
+period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
 
 # ports that the specification leaves to the design
