@@ -469,14 +469,14 @@ Routing layers and the M7 reservation
 
 Partitions route on M1 to M6 and carry their supply pins on M6 straps. The top routes on M1 to M7. Over a partition the top can use only M7, which runs north to south.
 
-The chip reserves a third of the M7 tracks over the tile for its buses to the readout tile. M7 has a pitch of 64 nm, which gives 6,804 tracks across the 435.456 um of the tile. The floorplan script blocks the first 27 tracks (1.728 um) of every 81 (5.184 um), from the west edge, by M7 routing blockages, 84 blockages with 2,268 tracks in all. Every 5.184 um of the tile then reserves exactly a third of its tracks for the chip. The top's M7 supply straps come in pairs every 10.368 um in the free part of the pattern, which leaves the rest of each gap for signals.
+The chip reserves a third of the M7 tracks over the tile for its buses to the readout tile. M7 has a pitch of 64 nm, which gives 6,642 tracks across the 425.088 um of the tile. The floorplan script blocks the middle 27 tracks (1.728 to 3.456 um) of every 81 (5.184 um), counted from the west edge, by M7 routing blockages over the tile's full height, 82 blockages with 2,214 tracks in all. Every 5.184 um of the tile then reserves exactly a third of its tracks for the chip. The tile's abstract leaves the same stripes open on M7, so the chip's router sees them. The top's M7 supply straps come in pairs, VSS and VDD, every 10.368 um in the free part of the pattern, which leaves the rest of each gap for signals.
 
 In this floorplan the DAC words leave the partitions' south edges straight into the south strip, and the feedback broadcast runs in the north band, so neither needs M7. If every DAC bit and every broadcast wire ran on M7 over its own partition, a partition's 1,578 tracks would keep 789 for signals, against 128 + 33 = 161 wires, about a fifth.
 
 Power grid and static IR drop
 -----------------------------
 
-Each partition has M1 and M2 rails under its rows, M5 straps that also reach the macros' M4 supply pins, and M6 straps, which are its supply pins. The top's M7 straps, one in each free gap of the M7 reservation with VDD and VSS alternating, cross the partitions' M6 straps and feed them through vias, and the top's own grid in its L-shaped area joins the same M7 straps. The tile's supply pins are its M7 straps.
+Each partition has M1 and M2 rails under its rows, M5 straps that also reach the macros' M4 supply pins, and M6 straps, which are its supply pins. The top's M7 straps, a VSS and VDD pair in every second free gap of the M7 reservation (41 pairs, 10.368 um apart), cross the partitions' M6 straps and feed them through vias, and the top's own grid in its L-shaped area joins the same M7 straps. The tile's supply pins are its M7 straps.
 
 Static IR drop is at most 3% per rail in total. Because the drops of the two levels add, it is shared as 2.0% inside each partition and 1.0% at the top. At the typical corner (0.7 V), where the drop is judged, these are 14 mV and 7 mV. The macros are assumed to draw 4 mW per fakeram_256x128 and 2 mW per fakeram_256x64, 18 mW in each partition and 4 mW at the top. The cells' power comes from the workload run's activity. The top's straps carry the current of all four partitions, so their width is set by the top's 1.0%.
 
