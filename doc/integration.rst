@@ -1,34 +1,515 @@
 Integration notes
 =================
 
-The Gittern-AWG tile is handed to chip integration as a hardened block, placed four times on the chip. Its ports are specified in the Interface chapter, and its floorplan and clocking in the Design plan.
+Gittern-AWG is the waveform sequencer tile of an AWG chip in ASAP7 that holds four such tiles. A tile drives four DAC channels at 3 GS/s. It holds one hardened channel partition (``awg_channel``), placed four times as u_channel_0 to u_channel_3 from west to east along the south edge, and the shared top logic (``gittern_tile``) in an L-shaped area along the west and north edges. Each channel steps its own command table, plays stored waveforms on four pulse generators with their own NCOs, and sends eight 16-bit samples in every 128-bit word to its DAC PHY on its own clk_dac. The top holds the AHB-Lite slave that loads every memory, the shared frequency and phase table, the feedback router from the readout tile, the timebase with the start strobe, and the reset pipeline that aligns the tile's nine clock dividers. All sample clocks come from clk_smp (1.5 GHz), which the tile divides by 2 (clk_seq) and by 4 (clk_dac), and the AHB clock hclk (200 MHz) is asynchronous to them. The ports are specified in the Interface chapter, and the floorplan and clocking in the Design plan.
 
-What the tile needs from the chip
----------------------------------
+Every figure below names its run. R4 is the layout of both levels on the frozen outline, and the project's clock report, flat timing, scan flush and M7 check were run on it. F3 is the whole sign-off of each level on the R4 layouts. Both are described in the run record Closure on the frozen outline. The tile is not signed off. In F3 the tile passes 29 checks and the channel 27, and each level has one check open, listed with the other open items at the end.
 
-Sample clock
-   clk_smp enters at the tile's south edge from the DAC PHYs. Each tile's insertion delay from its clk_smp pin is fixed by the Design plan (section Insertion delay and skew) at a mean of 650 ps to clk_smp sinks and 765 ps to divided-clock sinks, the same in every tile. The chip must therefore deliver clk_smp to the four tile pins with equal delay, within its own skew budget, so that the tiles' registers are clocked together.
+Outline and layers
+------------------
 
-Sample reset
-   rst_n is synchronous to clk_smp. The chip's reset controller releases it on one clk_smp edge at every tile, within the input budget of the Design plan (section Port budgets), and holds it low for at least the length given in the Interface chapter (section Resets). A release that reaches two tiles on different edges leaves their dividers a sample period apart until the next sample reset.
+The tile is 425.088 by 267.84 um (R4), 1.587:1 with the long edge south. Die and core coincide, with the origin at the south-west corner, and positions below are in um from that corner. The south edge faces the DAC PHYs, the north edge the readout tile, and the west edge the AHB fabric, the reset controller and the tester. The east edge has no pins.
 
-AHB
-   hclk and the AHB-Lite ports enter at the west edge. hresetn must be synchronous to hclk, since the tile uses it without a synchronizer.
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - west column
+     - 0 to 24.192
+     - 0 to 267.84
+     - AHB slave, load bridge, shared table with its two banks at y = 92.88 and 135.984, tile_clocks at the south end
+   * - partition u_channel\_\ *N* (*N* = 0 to 3)
+     - 24.192 + 103.104 *N*, 91.584 wide
+     - 4.32 to 246.24
+     - channel *N*, placed unmirrored
+   * - channels between partitions
+     - 11.52 wide
+     - 4.32 to 246.24
+     - no cells
+   * - south strip
+     - 24.192 to 425.088
+     - 0 to 4.32
+     - port buffers, clk_smp trunk, clock loop stubs
+   * - north band
+     - 24.192 to 425.088
+     - 246.24 to 267.84
+     - feedback router, timebase, buses to the partitions' north edges
+
+The partitions route on M1 to M6. The top's signals route on M2 to M7, and over a partition on M7 alone. Nothing of the tile lies above M7.
+
+Clocks
+------
+
+The chip delivers clk_smp at the south edge, and hclk and scan_clk at the west edge. clk_seq and clk_dac are made inside the tile by nine dividers, a divide-by-2 and a divide-by-4 in each partition and a divide-by-2 at the top. They run freely through reset and are aligned by the release of the sample reset (Design plan, section Dividers and reset alignment).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period as constrained
+     - setup / hold uncertainty
+   * - clk_smp
+     - pin clk_smp, south edge
+     - 666.666 ps
+     - 20 / 8 ps
+   * - clk_seq
+     - divide-by-2 of clk_smp, at the top (clk_seq) and in each partition (clk_seq_ch0 to clk_seq_ch3)
+     - 1333.332 ps
+     - 30 / 8 ps
+   * - clk_dac
+     - divide-by-4 of clk_smp in each partition (clk_dac_ch0 to clk_dac_ch3)
+     - 2666.664 ps
+     - 60 / 8 ps
+   * - hclk
+     - pin hclk, west edge, asynchronous to clk_smp
+     - 5000 ps
+     - 150 / 8 ps
+   * - scan_clk
+     - pin scan_clk, west edge, shift mode only
+     - 10000 ps
+     - 150 / 8 ps
+
+Insertion delay counts from the tile pin clk_smp (hclk from its own pin) to the register clock pins, as the mean over the registers of a domain. The targets are 650 ps for clk_smp and 765 ps for the divided clocks at SS, each within 30 ps, so that a neighbour built to the same targets clocks its registers together with this tile's. The chip must deliver clk_smp to the four tile pins with equal delay, within its own skew budget. The port budgets count from the mean at every corner, so the neighbours must also match the TT and FF means below.
+
+The clock report on R4 gives the following, on the routed netlists with the flow's own extraction (one RC rule set for every corner), with propagated clocks and without OCV derates. Clock gates, macros and the clock-generation registers are not counted among the sinks.
+
+.. list-table:: Clock arrival, ps from the pin (R4)
+   :header-rows: 1
+
+   * - domain
+     - where
+     - sinks
+     - mean SS
+     - mean TT
+     - mean FF
+     - spread SS / TT / FF
+   * - clk_smp
+     - tile
+     - 17,738
+     - 658.7
+     - 491.5
+     - 398.1
+     - 43.8 / 43.4 / 41.7
+   * - clk_smp
+     - each partition
+     - 4,434
+     - 652.6 to 663.1
+     - 487.5 to 494.8
+     - 396.1 to 400.5
+     - 24.6 / 25.2 / 26.5
+   * - clk_smp
+     - top
+     - 2
+     - 632.1
+     - 465.2
+     - 373.3
+     - 1.6 / 1.2 / 1.0
+   * - clk_seq
+     - tile
+     - 13,453
+     - 749.1
+     - 558.2
+     - 451.6
+     - 40.3 / 26.3 / 21.7
+   * - clk_seq
+     - each partition
+     - 3,128
+     - 741.6 to 752.2
+     - 553.8 to 561.2
+     - 449.6 to 454.0
+     - 18.4 / 16.5 / 17.3
+   * - clk_seq
+     - top
+     - 941
+     - 767.0
+     - 563.9
+     - 452.2
+     - 15.4 / 18.4 / 20.2
+   * - clk_dac
+     - tile
+     - 512
+     - 755.7
+     - 553.2
+     - 438.8
+     - 13.1 / 10.1 / 7.3
+   * - clk_dac
+     - each partition
+     - 128
+     - 749.4 to 760.4
+     - 549.1 to 556.7
+     - 436.7 to 441.3
+     - 2.0 / 2.4 / 2.8
+   * - hclk
+     - top
+     - 113
+     - 190.4
+     - 144.2
+     - 118.6
+     - 1.7 / 1.8 / 2.0
+
+The skew limits are 60 ps for a domain within a partition and 120 ps across the tile, and every domain meets them at every corner. At the 3,481 register pairs where clk_smp and a divided clock meet, the divided register's clock arrives 50.3 to 108.3 ps later at SS, 42.4 to 81.2 ps at TT and 36.1 to 71.3 ps at FF, against a limit of 120 ps. The clock report does not cover scan_clk, whose mean over the top's registers is 639.2 ps at SS in F3 (see Port budgets).
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers of the port's clock, at each corner, since the neighbours match this tile's insertion delays. An input budget of [min, max] means that the signal reaches the tile pin between min and max after the clock edge, with the edge counted at that mean. An output budget of [min, max] means that the receiver needs the signal max before its capturing edge and holds it for min after that edge, counted the same way. Every input is timed as driven by a BUFx4_ASAP7_75t_R cell, and every output with a load of 10 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock of the mean
+     - budget (ps)
+     - set by
+   * - dac\ *N*\ _word[127:0]
+     - clk_dac_ch\ *N* (channel *N*)
+     - output, 0 to 930
+     - the specification
+   * - fb_state[31:0], fb_valid
+     - clk_seq (top)
+     - input, 0 to 667
+     - the specification
+   * - start_strobe
+     - clk_seq (top)
+     - input, 0 to 600
+     - the specification
+   * - tile_ready
+     - clk_seq (top)
+     - output, 0 to 667
+     - Design plan, section Port budgets
+   * - rst_n
+     - clk_smp
+     - input, 0 to 333
+     - Design plan, section Port budgets
+   * - hresetn, hsel, haddr[31:0], htrans[1:0], hwrite, hsize[2:0], hburst[2:0], hprot[3:0], hmastlock, hready, hwdata[31:0]
+     - hclk
+     - input, 0 to 2250
+     - the specification
+   * - hrdata[31:0], hreadyout, hresp
+     - hclk
+     - output, 0 to 2250
+     - the specification
+   * - scan_out[39:0]
+     - tester strobe, a virtual clock of 10 ns
+     - output, 0 to 5000
+     - the tile's sign-off configuration
+   * - dac0_clk to dac3_clk, fb_clk
+     - forwarded clocks
+     - none
+     -
+
+In the functional mode scan_mode, scan_en, scan_clk and scan_in[39:0] are held at 0. The shift-mode budgets are given under Scan.
+
+The two timing views of the tile take their means over different registers. Sign-off of the tile sees the partitions through their timing views, so its means are taken at the top, with the reset chain's registers included for clk_smp, on its own extraction. Flat timing takes them over every register of the clock in the flat tile, as the clock report does, which leaves out the clock-generation registers.
+
+.. list-table:: Means that the budgets count from, ps from the pin
+   :header-rows: 1
+
+   * - clock
+     - sign-off of the tile, F3, SS / TT / FF
+     - clock report, R4, SS / TT / FF
+   * - clk_smp
+     - 543.8 / 396.7 / 314.2
+     - 658.7 / 491.5 / 398.1 (tile)
+   * - clk_seq
+     - 785.5 / 580.0 / 467.0
+     - 767.0 / 563.9 / 452.2 (top)
+   * - clk_dac_ch\ *N*
+     - not reported
+     - 749.4 to 760.4 / 549.1 to 556.7 / 436.7 to 441.3
+   * - hclk
+     - 189.7 / 143.4 / 117.7
+     - 190.4 / 144.2 / 118.6
+   * - scan_clk, shift mode
+     - 639.2 / 487.7 / 400.0
+     - not reported
+
+Sign-off of the tile (F3) times every port against its budget in both modes at SS, TT and FF. Its least functional slacks are +55.6 ps for setup and +19.7 ps for hold over all paths, and +107.8 ps (setup) and +63.8 ps (hold) at the outputs. Flat timing of the tile on R4 gives the following least slacks at the ports that face the neighbours.
+
+.. list-table:: Port slack in flat timing (R4, ps)
+   :header-rows: 1
+
+   * - ports
+     - max, SS
+     - min, SS
+     - max, FF
+     - min, FF
+   * - dac0_word to dac3_word
+     - 1396.9
+     - 160.7
+     - 1550.3
+     - 72.3
+   * - fb_state, fb_valid
+     - 201.1
+     - 176.5
+     - 433.4
+     - 74.3
+   * - start_strobe
+     - 393.8
+     - 180.3
+     - 539.5
+     - 77.4
 
 Forwarded clocks
-   dac0_clk to dac3_clk and fb_clk give the PHYs and the readout tile the phase of each channel's clk_dac and of the tile's clk_seq. They are phase references only. The DAC word, feedback and start budgets count from the mean clock arrival at the tile's registers, which the neighbours match, and not from these pins.
+----------------
 
-Readout tile
-   tile_ready tells the readout tile when start_strobe and fb_valid are taken. The readout tile must hold both until tile_ready is high, and treat a fall of tile_ready as a sample reset of the tile, after which it waits again (Interface, section Sample reset).
+dac0_clk to dac3_clk carry the clk_dac of channels 0 to 3, taken from each partition's divider output (``clk_dac_o``) through a forwarded-clock buffer at the top. fb_clk carries the top's clk_seq from a leaf of its tree, behind the top's clk_seq root mux. In the functional mode the constraints declare them as the generated clocks clk_dac_fwd0 to clk_dac_fwd3 (2666.664 ps) and clk_seq_fwd (1333.332 ps). After a sample reset every clk_dac rising edge falls on a clk_seq rising edge, in every channel and in every tile whose rst_n is released on the same clk_smp edge. A DAC word changes at a clk_dac rising edge (Interface, section DAC words).
+
+The forwarded clocks are phase references, not timing references. The DAC word budget counts from the mean clk_dac arrival at channel *N*'s registers, and the PHY, whose own clk_dac has the same insertion delay from the chip's clk_smp, captures each word on that clock. It then has 930 ps before its capturing edge, and must meet its own hold time with its own path, since the word may change right after that edge. dac\ *N*\ _clk tells the PHY which clk_smp edges begin a word. In the same way the readout tile launches fb_state, fb_valid and start_strobe on its own clk_seq, which must be in phase with this tile's clk_seq, and captures tile_ready on it. The budgets count from the mean arrival at the top's clk_seq registers, and fb_clk shows the readout tile that phase. No arrival time of a forwarded clock at its pin is given as a budget, and flat timing leaves these ports out.
+
+In the shift mode the dividers keep running on scan_clk, so dac0_clk to dac3_clk, which come straight from the divider outputs, carry scan_clk divided by 4 (40 ns). The shift constraints declare them as the generated clocks scan_dac_fwd0 to scan_dac_fwd3. fb_clk comes from behind the top's root mux, which selects scan_clk in this mode, so the routed netlist of R4 drives it with scan_clk itself (10 ns). The shift constraints declare it as the generated clock scan_seq_fwd, scan_clk divided by 1. None of these clocks has an output budget. The PHYs and the readout tile see them during every shift.
+
+Pins
+----
+
+The tile has 753 signal pins (R4): 517 on the south edge, 36 on the north edge and 200 on the west edge. Pins on the south and north edges are M5 rectangles 0.024 um wide and 0.084 um deep, on the M5 tracks at x = 0.012 + 0.048 *k* um. Pins on the west edge are M4 rectangles 0.084 um deep and 0.024 um wide, on the M4 tracks at y = 0.012 + 0.048 *k* um. Positions are the pin centres along the edge, measured from the west end of the south and north edges and from the south end of the west edge. The pitch is the least distance between neighbouring pins of a group, and where the gaps vary, the largest is given. Bits of a bus are not placed in index order, so each bit's position must be taken from the tile's LEF.
+
+.. list-table:: South edge, M5, from the west corner (R4)
+   :header-rows: 1
+
+   * - pins
+     - position (um)
+     - pitch (um)
+   * - dac0_word[63:0]
+     - 59.340 to 66.252
+     - 0.096, gaps up to 0.384
+   * - dac0_clk
+     - 67.404
+     -
+   * - dac0_word[127:64]
+     - 73.740 to 98.316
+     - 0.096, gaps up to 3.360
+   * - dac1_word[63:0]
+     - 162.444 to 169.068
+     - 0.096, gaps up to 0.384
+   * - dac1_clk
+     - 170.412
+     -
+   * - dac1_word[127:64]
+     - 176.844 to 201.420
+     - 0.096, gaps up to 3.168
+   * - clk_smp
+     - 211.116
+     -
+   * - dac2_word[63:0]
+     - 265.548 to 272.172
+     - 0.096, gaps up to 0.384
+   * - dac2_clk
+     - 273.516
+     -
+   * - dac2_word[127:64]
+     - 280.236 to 304.524
+     - 0.096, gaps up to 3.168
+   * - dac3_word[63:0]
+     - 368.652 to 375.276
+     - 0.096, gaps up to 0.384
+   * - dac3_clk
+     - 376.620
+     -
+   * - dac3_word[127:64]
+     - 383.340 to 407.628
+     - 0.096, gaps up to 3.168
+
+Each channel's word and clock lie under its own partition, and clk_smp lies near the middle of the edge, under the east end of u_channel_1.
+
+.. list-table:: North edge, M5, from the west corner (R4)
+   :header-rows: 1
+
+   * - pins
+     - position (um)
+     - pitch (um)
+   * - fb_state[31:0]
+     - 192.588 to 211.308, in three groups (6 bits from 192.588 to 193.068, 11 bits from 194.028 to 203.820, 15 bits from 204.300 to 211.308)
+     - 0.096, gaps up to 2.784
+   * - fb_valid, start_strobe, tile_ready
+     - 193.164, 193.260, 193.356
+     - 0.096
+   * - fb_clk
+     - 203.916
+     -
+
+.. list-table:: West edge, M4, from the south corner (R4)
+   :header-rows: 1
+
+   * - pins
+     - position (um)
+     - pitch (um)
+   * - rst_n
+     - 8.076
+     -
+   * - scan_clk, scan_mode, scan_en
+     - 17.580, 26.892, 54.444
+     -
+   * - scan_out[39:0]
+     - 82.284 to 86.028
+     - 0.096
+   * - scan_in[39:0]
+     - 86.124 to 89.868
+     - 0.096
+   * - hclk, htrans[0]
+     - 178.092, 178.188
+     - 0.096
+   * - hprot[3:0], hmastlock, hburst[2:0]
+     - 252.012 to 252.684, in that order
+     - 0.096
+   * - hwrite
+     - 253.740
+     -
+   * - hwdata[31:0]
+     - 253.836 to 256.812
+     - 0.096
+   * - htrans[1]
+     - 256.908
+     -
+   * - hsize[2:0]
+     - 257.004 to 257.196
+     - 0.096
+   * - hsel, hresp, hresetn, hreadyout, hready
+     - 257.292 to 257.676, in that order
+     - 0.096
+   * - hrdata[31:0]
+     - 257.772 to 260.748
+     - 0.096
+   * - haddr[31:0]
+     - 260.844 to 263.820
+     - 0.096
+
+The AHB pins lie above the table banks and the reset and scan pins below them.
 
 M7 over the tile
-   A third of the M7 tracks over the tile is kept free for the chip's buses to the readout tile, by routing blockages in a fixed pattern from the tile's west edge (Design plan, section Routing layers and the M7 reservation). The chip may route on M7 only inside those blockages. The blockages are part of the tile's LEF.
+----------------
 
-Power
-   The tile's supply pins are its M7 straps. The tile keeps its static IR drop within 3% per rail, measured from those straps, shared between its two levels. The chip's own drop down to the straps comes on top, and the chip's straps must cross and connect every M7 strap of the tile.
+The chip reserves a third of the M7 tracks over the tile for its buses to the readout tile. M7 runs north to south with a pitch of 64 nm, its tracks at x = 0.016 + 0.064 *k* um, which gives 6,642 tracks over the 425.088 um of the tile. The tile's width is exactly 82 periods of 5.184 um (81 tracks), and in every period the floorplan blocks the middle 27 tracks with an M7 routing blockage over the whole height of the tile. Blockage *k* (*k* = 0 to 81) runs from x = 5.184 *k* + 1.728 to 5.184 *k* + 3.456 um. The 82 blockages hold 2,214 tracks, exactly a third. Because each band sits in the middle of its period and the tile holds whole periods, the pattern is symmetric about the tile's north-south centre line. The detailed rules are in the Design plan, section Routing layers and the M7 reservation.
+
+The bands belong to the chip, which may route on M7 over the tile only inside them. The rest of M7 belongs to the tile, which uses it for its supply straps and for signals. The routed DEF of R4 has no M7 wire or via inside any band, and the check m7-reservation on R4 reported::
+
+    PASS M7 reservation: 5092 of 6642 tracks are clear of the level's wires, vias, pins and cells, at least 2214 (1/3) must be
+
+The blockages are part of the tile's LEF.
+
+Supply
+------
+
+The tile's supply pins are its M7 straps (R4), 41 for VDD and 41 for VSS, each 0.544 um wide and running the full height of the tile. They come in pairs every 10.368 um, two periods of the M7 pattern, in every second gap between the reserved bands. The VSS strap of pair *k* (*k* = 0 to 40) is centred at x = 4.512 + 10.368 *k* um and its VDD strap at x = 5.312 + 10.368 *k* um, with 0.256 um between them. The rest of the free M7, in the other gaps and beside each pair, carries the top's signals. The chip's supply grid must connect to every strap. Below the straps the top has M6 straps (0.288 um wide) and M5 straps (0.12 um wide), both at a pitch of 4.32 um, and M1 and M2 rails on its rows. The M7 straps feed each partition through its own M6 straps, which are the partition's supply pins, and the table banks through M5 onto their M4 pins.
+
+Static IR drop is at most 3% per rail within the tile, counted from its M7 straps. Because the drops of the two levels add, it is shared as 2.0% inside each partition and 1.0% in the top's grid, that is 14 mV and 7 mV at TT (0.70 V), where it is judged. The chip's own drop from its supply to the M7 straps is not part of this budget and adds to it. In run F3 the worst drop is 0.38% inside the channel (2.66 mV on VSS, 0.31% on VDD) and 0.60% in the top's grid (4.17 mV on VSS, 0.59% on VDD), 0.98% in all on VSS and 0.91% on VDD. The macros have only a typical view, so the drops assume 4 mW per fakeram_256x128 and 2 mW per fakeram_256x64 and are estimates. The power is that of the testbench's workload run, 33.2 mW for one channel and 143.2 mW for the whole tile at TT (F3).
+
+Resets
+------
+
+The tile has two resets, which act alone. rst_n clears every register on clk_smp, clk_seq and clk_dac, and hresetn every register on hclk. Neither passes a synchronizer (Interface, section Resets).
+
+Sample reset
+~~~~~~~~~~~~
+
+rst_n is active low and synchronous to clk_smp. The chip's reset controller must release it on one clk_smp edge at every tile, because that release aligns the dividers. A tile that sees the release on another edge runs its divided clocks a sample period apart from the others until the next sample reset. rst_n must stay low for at least 64 clk_smp cycles.
+
+While rst_n is low the dividers, the forwarded clocks and the hclk side keep running, the memories keep their contents, and the DAC words are zero. After the release the tile steps through the following clk_smp edges, where E0 is the first edge at which the pin register samples rst_n high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_smp edge
+     - event
+   * - E0
+     - rst_n sampled high at the pin register
+   * - E8
+     - every divider loads its start count
+   * - E9
+     - first aligned rising edge of every clk_seq and clk_dac, and of the forwarded clocks
+   * - E13
+     - clk_seq cycle 0 begins, every sample domain is out of reset
+   * - E17
+     - cycle 2 begins, tile_ready is high
+
+tile_ready falls within 16 clk_smp cycles after the pin register samples rst_n low. While tile_ready is low, start_strobe and fb_valid are ignored, so the readout tile must wait for tile_ready before it sends either, and must take a fall of tile_ready as a sample reset of the tile.
+
+The pin register of rst_n stands on the reset chain rather than on the sample tree, so the mean that the rst_n budget counts from differs between the two timing views. Sign-off of the tile counts it from the mean of the top's own clk_smp registers, the reset chain's included, 543.8 ps after the clk_smp pin at SS (F3). There the register's clock is 20.1 ps from that mean, within the 33.3 ps that sign-off allows, and rst_n has at least +55.6 ps of setup at SS, +147.1 ps at TT and +190.3 ps at FF. Flat timing counts the budget from the tile-wide mean, 658.7 ps at SS (R4), and misses setup by 83.6 ps there, with four hold buffers on the path that sign-off's FF hold needs. The run record Closure on the frozen outline (section Flat timing) shows that no position of the register within sign-off's port-skew window meets flat timing with the full 333 ps, so the item stays open.
+
+Until it is closed, the chip should count the rst_n budget from the tile-wide mean, which its neighbours match, and keep the maximum at 218 ps at SS (238 ps at TT, 249 ps at FF). That is 333 ps from sign-off's mean, and it meets flat timing of R4 at SS and FF as well. The minimum stays at 0.
+
+AHB reset
+~~~~~~~~~
+
+hresetn is active low, synchronous to hclk and low for at least 2 hclk cycles. It is a timed input with the AHB budget and the synchronous reset of every hclk register. A channel that is playing goes on playing through an AHB reset.
+
+Load bridge and the sample reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Memory and table accesses cross from hclk to clk_seq through the load bridge, and hreadyout stays low until the answer returns, so writes are never posted. The bridge sees tile_ready through a synchronizer, and ID.ready is its view, which follows tile_ready within three hclk rising edges. While ID.ready is 0, every transfer to a target behind the bridge (the channels, the shared table and the tile's clk_seq registers) ends with ERROR and changes nothing. After a sample reset, software must read ID until ready is 1 before the next such transfer.
+
+A transfer that the sample side has not answered when its reset asserts ends with ERROR, and its word may or may not have been written. The bridge clears its acknowledge on the sample reset, so a transfer that the sample side answered less than about one hclk period before its reset can also end with ERROR although its write took place. The testbench cannot provoke that case at the pins. Software must therefore take every ERROR around a sample reset to mean that the word is unknown, and write it again once ID.ready is 1. A lane write is a read-modify-write of its word, so writing it again is harmless.
 
 Scan
-   scan_clk, scan_mode, scan_en, scan_in[39:0] and scan_out[39:0] enter and leave at the west edge. scan_mode and scan_en must be held low in functional operation. A return from scan_mode requires a sample reset and an AHB reset, and the memories must then be loaded again (Design plan, section Scan).
+----
+
+The tile has full scan in 40 chains, eight in each partition and eight at the top. Chains 8\ *N* to 8\ *N* + 7 run through channel *N* and chains 32 to 39 through the top, and chain *i* enters on scan_in[*i*] and leaves on scan_out[*i*]. The scan flush on the final netlists of R4 found every chain intact, 109 to 1,109 flops long at the tile (128 to 1,109 within a partition). The channel holds 7,685 scan flops and the top 1,046 (F3). The dividers, the reset steps that align them, the rst_n pin registers and the synchronizers stay out of the chains, 15 registers in each partition and 21 at the top. ASAP7's scan flop has only an inverted output, so a chain may invert its data.
+
+.. list-table:: Shift protocol
+   :header-rows: 1
+
+   * - pin
+     - during shift
+   * - scan_mode
+     - held at 1, selects scan_clk at every clock root of both levels
+   * - scan_en
+     - held at 1, selects the scan path and opens every clock gate
+   * - scan_clk
+     - 10 ns period (100 MHz)
+   * - clk_smp, hclk
+     - held at 0
+   * - scan_in[39:0]
+     - input budget 0 to 5000 ps from the mean scan_clk arrival
+   * - scan_out[39:0]
+     - output budget 0 to 5000 ps from the mean scan_clk arrival
+   * - other functional inputs and outputs
+     - 0 to 4000 ps each way from the mean scan_clk arrival
+
+Only the functional and shift modes are constrained, and no capture mode is. In shift the dividers keep running on scan_clk, but no register takes their output as a clock, and the forwarded clocks keep toggling (see Forwarded clocks).
+
+A shift leaves the dividers, every register and possibly the memories in an arbitrary state. A return from scan_mode to functional operation therefore requires a sample reset, which realigns the dividers, and an AHB reset, after which the command tables, the waveform banks and the shared table are loaded again. The divider-phase simulation checks this sequence: scan_clk stopped, scan_en to 0 and rst_n low, then scan_mode to 0, then rst_n held low for 64 clk_smp cycles and released. Nothing checks the root muxes for glitches while scan_mode changes, so the chip should change scan_mode only in that order, with scan_clk stopped and rst_n low.
+
+Open items
+----------
+
+The tile is not signed off. Tile F3 passes 29 checks and leaves its levels check open, and channel F3 passes 27 and leaves its sdc check open. Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run record Closure on the frozen outline (section Open after R4), except the last one, which none of them lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - what it means for the chip
+   * - The channel's constraints carry the divided clocks' measured source latency through the top's loop-back, which sign-off counts as help. It is listed as a tool item.
+     - Channel F3 fails the sdc check on it alone. Without the help, clk_smp to clk_dac is timed 220 ps early (-221 ps).
+     - Nothing at the ports. Flat timing of the tile traces the loop-back and has positive setup and hold on every divided clock at SS and FF (R4).
+   * - The tile's levels check stays open because the channel's whole run is not PASS.
+     - follows from the item above
+     - nothing of its own
+   * - rst_n setup in flat timing of the tile
+     - -83.6 ps at SS (R4), while sign-off counts from an earlier mean and passes (F3)
+     - rst_n within 218 ps of the tile-wide mean at SS (see Sample reset)
+   * - The reset chain that aligns the dividers steps by more than the 60 ps that the Design plan asks for.
+     - 76 to 100 ps in the partitions, 74 to 87 ps at the top (R4)
+     - Nothing at the ports. Apart from rst_n, flat timing of R4 has positive setup and hold on every path at SS and FF, the chain's included.
+   * - Hold buffers that the flow's repair, with both corners in one session, put at the top
+     - 4,569 of the top's 10,231 cells (R4), most of them on paths far from a hold miss. The channel's 5,711 hold buffers were not analysed.
+     - area and leakage only
+   * - The tile's clock targets carry a fixed allowance for the clock tree stage's estimate, which differs from the routed tile.
+     - The estimate comes out 12 to 40 ps later than the routed tile (R4), and the allowance is 20 ps.
+     - Nothing. The routed means meet their targets at SS (see Clocks).
+   * - Hold at the tile after the repair that follows the clock tree, on estimated wires
+     - clk_smp -19.3, clk_seq -5.3, scan_clk -24.3 and scan_clk_seq -24.6 ps. After the repair on the routed database +20.4, +39.9, +15.7 and +15.2 ps (R4).
+     - nothing, the routed layout has positive hold
+   * - Arrival of the forwarded clocks at their pins
+     - reported by no run, and flat timing and the clock report leave these ports out
+     - The PHYs and the readout tile time against their own clocks (see Forwarded clocks).
+
+Tile F3 closes the tile items that earlier sign-off runs had left open. Shift-mode hold, which missed by 118 ps at the load bridge in F2, is now at least +59.1 ps at SS and +1.7 ps at FF. Functional setup, which rst_sync to channel 3 missed by 0.5 ps in F2, is now at least +55.6 ps at SS. The rst_n port register is within its port-skew window, the power and IR checks run and pass, and the forwarded clocks are generated clocks in the shift mode too. The channel passes shift-mode hold in F3 (+16.9 ps). The clock report on R4 meets the insertion and skew targets that R2 missed, and R4 is laid out on the frozen outline.
 
 Hand-off views
 --------------
