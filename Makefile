@@ -8,6 +8,8 @@ include tools/checks.mk
 include tools/equivalence.mk
 include scripts/physical.mk
 include scripts/flat.mk
+include tools/handoff.mk
+include scripts/handoff.mk
 
 # function checks of sign-off on the sources
 bench-%:

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Bad cases for the hand-off checks: a LEF with one pin moved, and a Liberty with one arc made faster."""
+
+import argparse
+import re
+import sys
+
+
+def move_pin(args):
+    text = open(args.lef).read()
+    match = re.search(rf"^  PIN {re.escape(args.pin)}\n.*?^  END {re.escape(args.pin)}\n", text, re.M | re.S)
+    if not match:
+        sys.exit(f"{args.lef}: no pin {args.pin}")
+
+    def shift(rect):
+        x1, y1, x2, y2 = (float(value) for value in rect.groups()[1:])
+        return f"{rect.group(1)}RECT  {x1 + args.dx:.3f} {y1:.3f} {x2 + args.dx:.3f} {y2:.3f} ;"
+
+    block, count = re.subn(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", shift, match.group(0), flags=re.M)
+    if count == 0:
+        sys.exit(f"{args.lef}: pin {args.pin} has no RECT")
+    with open(args.out, "w") as handle:
+        handle.write(text[:match.start()] + block + text[match.end():])
+    print(f"{args.out}: pin {args.pin} moved by {args.dx} um, {count} shapes")
+
+
+def block_end(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    sys.exit("unbalanced braces")
+
+
+def shift_arc(args):
+    text = open(args.liberty).read()
+    pin = text.find(f'pin("{args.pin}") {{')
+    if pin < 0:
+        sys.exit(f"{args.liberty}: no pin {args.pin}")
+    pin_end = block_end(text, pin)
+    position = pin
+    while True:
+        start = text.find("timing() {", position, pin_end)
+        if start < 0:
+            sys.exit(f"{args.liberty}: pin {args.pin} has no late rising_edge arc from {args.related}")
+        end = block_end(text, start)
+        group = text[start:end]
+        if f'related_pin : "{args.related}";' in group and "timing_type : rising_edge;" in group \
+                and "sdf_cond" not in group:
+            break
+        position = end
+
+    def shift(values):
+        numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + args.ps:.2f}", values.group(2))
+        return values.group(1) + numbers + values.group(3)
+
+    changed, count = re.subn(r"((?:cell_rise|cell_fall)\(\w+\) \{\s*values\()(.*?)(\);)", shift, group, flags=re.S)
+    if count != 2:
+        sys.exit(f"{args.liberty}: {count} delay tables in the arc, two expected")
+    with open(args.out, "w") as handle:
+        handle.write(text[:start] + changed + text[end:])
+    print(f"{args.out}: {args.pin} from {args.related}, late delay tables shifted by {args.ps:+.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    pin = commands.add_parser("move-pin")
+    pin.add_argument("--lef", required=True)
+    pin.add_argument("--out", required=True)
+    pin.add_argument("--pin", required=True)
+    pin.add_argument("--dx", type=float, required=True)
+    arc = commands.add_parser("shift-arc")
+    arc.add_argument("--liberty", required=True)
+    arc.add_argument("--out", required=True)
+    arc.add_argument("--pin", required=True)
+    arc.add_argument("--related", required=True)
+    arc.add_argument("--ps", type=float, required=True)
+    args = parser.parse_args()
+    move_pin(args) if args.command == "move-pin" else shift_arc(args)
+
+
+if __name__ == "__main__":
+    main()
