@@ -476,7 +476,7 @@ A shift leaves the dividers, every register and possibly the memories in an arbi
 Open items
 ----------
 
-The tile is not signed off. Tile F3 passes 29 checks and leaves its levels check open, and channel F3 passes 27 and leaves its sdc check open. Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run record Closure on the frozen outline (section Open after R4), except the last one, which none of them lists.
+The tile is not signed off. Tile F3 passes 29 checks and leaves its levels check open, and channel F3 passes 27 and leaves its sdc check open. Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run record Closure on the frozen outline (section Open after R4).
 
 .. list-table::
    :header-rows: 1
@@ -505,16 +505,16 @@ The tile is not signed off. Tile F3 passes 29 checks and leaves its levels check
    * - Hold at the tile after the repair that follows the clock tree, on estimated wires
      - clk_smp -19.3, clk_seq -5.3, scan_clk -24.3 and scan_clk_seq -24.6 ps. After the repair on the routed database +20.4, +39.9, +15.7 and +15.2 ps (R4).
      - nothing, the routed layout has positive hold
-   * - Arrival of the forwarded clocks at their pins
-     - reported by no run, and flat timing and the clock report leave these ports out
-     - The PHYs and the readout tile time against their own clocks (see Forwarded clocks).
+   * - The tile's Liberty gives dac0_clk to dac3_clk and fb_clk no arc, and cannot relate the divided-clock ports to their clocks.
+     - Flat arrivals at the pins 439 to 512 ps (DAC clocks) and 755 to 855 ps (fb_clk) at SS (R4, hand-off check)
+     - The PHYs and the readout tile time against their own clocks (see Forwarded clocks and Hand-off views).
 
 Tile F3 closes the tile items that earlier sign-off runs had left open. Shift-mode hold, which missed by 118 ps at the load bridge in F2, is now at least +59.1 ps at SS and +1.7 ps at FF. Functional setup, which rst_sync to channel 3 missed by 0.5 ps in F2, is now at least +55.6 ps at SS. The rst_n port register is within its port-skew window, the power and IR checks run and pass, and the forwarded clocks are generated clocks in the shift mode too. The channel passes shift-mode hold in F3 (+16.9 ps). The clock report on R4 meets the insertion and skew targets that R2 missed, and R4 is laid out on the frozen outline.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout, running the full flow of both levels, and writes them to ``build/handoff/``.
+``make handoff`` builds every view from a clean checkout and the installed tools, running the full flow of both levels, and writes them to ``build/handoff/channel`` and ``build/handoff/tile``. The tile is built on the channel views of the same build. A manifest (``manifest.tsv``) lists every file with its size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -522,23 +522,65 @@ Hand-off views
    * - view
      - content
      - versions
+   * - database and DEF
+     - the final database of each level (6_final.odb) and its DEF
+     - one
    * - GDS
-     - the tile's layout with the four partitions merged in
+     - each level's layout, the tile's with the four partitions merged in
      - one
    * - LEF
-     - the tile's abstract: outline, pins, obstructions up to M7 and the M7 blockages
+     - each level's abstract: outline, pins with windows of 0.15 um, obstructions, and in the tile's the M7 stripes left open for the chip
      - one
    * - Liberty
-     - the tile's timing view, each corner written in a session of its own
+     - each level's timing view, each corner written in a session of its own from constraints without set_driving_cell
      - SS, TT, FF
    * - netlist
-     - the routed Verilog netlists of the tile top and of the channel partition
+     - the routed Verilog netlist of each level
      - one
    * - SPEF
-     - the extracted parasitics of the tile top and of the channel partition
-     - one, the kit has one set of RC rules
+     - the extracted parasitics of each level
+     - one file a corner, the same extraction, since the kit has one set of RC rules
    * - SDC
-     - the tile's constraints
+     - the constraints of each level
      - func, shift
+   * - clock report and clock scripts
+     - the per-domain clock report of the flat tile and the scripts that build the clock structure
+     - SS, TT, FF
 
-Sign-off results, and whatever is not yet delivered, are listed in the README.
+``make handoff-check`` checks the views once by a run, and ``make handoff-check-fault`` shows it failing on a LEF with one pin moved, a LEF with an unparsed line and a Liberty with one DAC bit's late arcs 40 ps faster. On the views of R4 the tile's LEF agrees with its GDS in outline, layers and all 753 signal pins (the channel's in all 345), and the tile's GDS holds the channel four times with the geometry of the channel's own GDS.
+
+The tile's Liberty relates every functional port to a clock pin of the tile: the DAC words, tile_ready, the feedback, start_strobe and rst_n to clk_smp, the AHB ports to hclk, and the scan ports to scan_clk. The divided clocks are generated inside the tile, so each arc of a clk_seq or clk_dac register is written against the clk_smp pin with the divider and the divided tree folded in, which is why the feedback setup is negative. The view cannot tell which clk_smp edges are clk_seq or clk_dac edges, and it has no arc for dac0_clk to dac3_clk and fb_clk. A timer that reads the view alone therefore launches and captures these ports on every clk_smp edge, which is pessimistic for every multi-cycle transfer. The chip times the DAC words against the PHY's own clk_dac and the feedback against the readout tile's own clk_seq, both built to the same insertion targets, as section Forwarded clocks describes.
+
+.. list-table:: Liberty against flat timing of the routed tile, view minus flat (ps, R4)
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS
+     - FF
+   * - dac0_word to dac3_word
+     - clock to output, late / early
+     - +5.9 to +7.0 / -3.5 to -2.2
+     - +3.3 to +3.9 / -2.2 to -1.5
+   * - fb_state, fb_valid, start_strobe
+     - setup / hold
+     - +2.2 / +3.3 to +3.4
+     - +1.5 / +1.5
+   * - rst_n
+     - setup / hold
+     - +1.2 / +0.5
+     - +0.8 / +0.3
+   * - tile_ready
+     - clock to output, late / early
+     - +3.9 / -2.3
+     - +2.2 / -1.5
+   * - AHB inputs
+     - setup / hold
+     - +1.1 to +9.2 / +2.2 to +8.2
+     - +0.8 to +7.0 / +1.1 to +3.8
+   * - AHB outputs
+     - clock to output, late / early
+     - +2.3 to +2.9 / -1.4 to 0.0
+     - +1.3 to +1.5 / -0.9 to 0.0
+
+Every difference makes the view more pessimistic than flat timing, by at most 9.2 ps. The view's clock-to-output arcs carry no on-chip variation while its setup and hold arcs do, and the comparison applies the functional constraints' 5% derates on the view's side, so the chip must derate the view's cell delays by 0.95 and 1.05 too. The flat arrivals of the forwarded clocks at their pins, from the clk_smp edge at the tile pin, are 439 to 512 ps (dac0_clk to dac3_clk) and 755 to 855 ps (fb_clk) at SS, and 251 to 289 ps and 447 to 505 ps at FF. The typical corner and the shift-mode arcs were not compared.
