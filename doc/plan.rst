@@ -385,6 +385,16 @@ These figures rest on the typical-only macro view and are estimates. The command
 Floorplan
 ---------
 
+.. figure:: ../runs/pictures/tile_final.png
+   :width: 100%
+
+   The routed tile of run R4, 425.088 x 267.84 um, with the four partitions along the south edge and the top's logic in the west column and the north band.
+
+.. figure:: ../runs/pictures/channel_final.png
+   :width: 40%
+
+   The routed partition of run R4, 91.584 x 241.92 um.
+
 .. list-table:: Macros
    :header-rows: 1
 
