@@ -88,7 +88,8 @@ signoff-%:
 SIGNOFF_OWN_CHECKS = scan-flush xprop-final divider-phase-final physical slvt-channel-final slvt-tile-final \
   flat-timing clock-report
 
-signoff: signoff-channel signoff-tile
+# The utilization check also reads each level's placed DEF, which the layouts to GDS leave as a database only.
+signoff: signoff-channel signoff-tile channel-place tile-place
 	@failed=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "=== $$check"; \
