@@ -186,3 +186,13 @@ Each run that decided something has a record beside this table. A run is named b
      - see the record
      - 113,856
      - Closure on the frozen outline
+   * - release 1.0
+     - channel, tile
+     - ``make signoff`` on a clean checkout of b3cf3af
+     - as F3
+     - 0
+     - as F3
+     -
+     - pass at both levels
+     - 22,156 and 113,856
+     - Release 1.0

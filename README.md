@@ -4,7 +4,7 @@ Gittern-AWG is the real-time waveform sequencer tile of a quantum-control arbitr
 
 ![routed tile](runs/pictures/tile_final.png)
 
-The design is **not signed off**. Both levels are laid out on the frozen outline and have run through the whole sign-off (runs R4 and F3). The channel's run ends OPEN on one item alone, a `tool:` row: a partition run cannot trace the divided clocks through the top's loop-back, so sign-off counts their measured source latency as help, and flat timing of the tile stands in. The tile's run ends OPEN on its levels check alone, which waits for the channel's PASS. Every other check of both runs passes, DRC, LVS, IR drop, power, gate-level simulation and equivalence among them. Of the project's own checks, all pass except flat timing of rst_n at SS. The figures below come from commit c6079d2 (layouts from the flow of 151a32a); `runs/r4_closure.rst` records them. The RTL is frozen (`runs/rtl_freeze.rst`).
+**Release 1.0** is commit b3cf3af: `make signoff` on a clean checkout of it reproduced every figure below (`runs/release_1_0.rst`). The design is **not signed off**. Both levels are laid out on the frozen outline and have run through the whole sign-off (runs R4 and F3). The channel's run ends OPEN on one item alone, a `tool:` row: a partition run cannot trace the divided clocks through the top's loop-back, so sign-off counts their measured source latency as help, and flat timing of the tile stands in. The tile's run ends OPEN on its levels check alone, which waits for the channel's PASS. Every other check of both runs passes, DRC, LVS, IR drop, power, gate-level simulation and equivalence among them. Of the project's own checks, all pass except flat timing of rst_n at SS. The figures below come from runs R4 and F3 (commit c6079d2, layouts from the flow of 151a32a), whose final netlists and parasitics the release build gives again byte for byte; `runs/r4_closure.rst` records them. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
