@@ -107,7 +107,7 @@ puts $text "pin), with propagated clocks and without the on-chip-variation derat
 puts $text "the clock-generation registers are not counted among the sinks. The insertion targets are set for the slow"
 puts $text "corner and have no tolerance in the specification. Means are compared with a window of $tolerance ps, the one"
 puts $text "that the Design plan (section Insertion delay and skew) allows, and a mean outside it is marked but does not"
-puts $text "fail the report. Only the skew limits fail it."
+puts $text "fail the report. The skew, crossing-pair and reset-step limits fail it."
 puts $text "Tile parasitics: [expr { $tile_spef == "" ? "none, DEVELOPMENT RUN, top figures are not results" : $tile_spef }]"
 puts $text "RC corner: $rc_note"
 puts $text ""
@@ -282,10 +282,61 @@ foreach member [lsort -real -index 2 $members] {
     "" "" "" "" "" $step - listed] ,]
 }
 puts $text ""
+
+# Reset chain steps in data order: s(k) to s(k+1), and s4 and s5 to the dividers that they align. The Design
+# plan (section Insertion delay and skew) keeps each within 60 ps either way.
+set skew_step 60.0
+set chain_steps [dict create]
+set chain_dividers [dict create]
+foreach member $members {
+  lassign $member pin clock time partition
+  if { [regexp {\.step_q\[([0-9]+)\]} $pin -> index] } {
+    dict set chain_steps $partition $index $time
+  } elseif { [regexp {\.u_divider\.} $pin] } {
+    dict lappend chain_dividers $partition [list [regsub {^u_channel_[0-9]+/} $pin {}] $time]
+  }
+}
+puts $text "Reset chain steps in data order (launch less capture arrival, limit $skew_step ps either way)"
+puts $text [format "  %-11s %-34s %8s  %s" partition step difference status]
+set worst_step 0.0
+foreach partition [lsort [dict keys $chain_steps]] {
+  set arrivals [dict get $chain_steps $partition]
+  set hops {}
+  foreach index [lsort -integer [dict keys $arrivals]] {
+    if { [dict exists $arrivals [expr { $index + 1 }]] } {
+      lappend hops [list "s$index -> s[expr { $index + 1 }]" [dict get $arrivals $index] \
+        [dict get $arrivals [expr { $index + 1 }]]]
+    }
+  }
+  if { ![dict exists $chain_dividers $partition] || ![dict exists $arrivals 4] || ![dict exists $arrivals 5] } {
+    failure "reset chain of $partition: no dividers or no s4 and s5"
+    continue
+  }
+  foreach divider [dict get $chain_dividers $partition] {
+    lassign $divider name time
+    regexp {u_divider\.([a-z]+)_q} $name -> which
+    foreach index {4 5} {
+      lappend hops [list "s$index -> divider $which" [dict get $arrivals $index] $time]
+    }
+  }
+  foreach hop $hops {
+    lassign $hop label launch capture
+    set difference [expr { $launch - $capture }]
+    set status [expr { abs($difference) <= $skew_step ? "pass" : "FAIL" }]
+    set worst_step [expr { max($worst_step, abs($difference)) }]
+    puts $text [format "  %-11s %-34s %8.1f  %s" $partition $label $difference $status]
+    puts $table [join [list $corner step $partition clk_smp $label 1 "" "" "" [format %.1f $difference] $skew_step \
+      "" "" [string tolower $status] -] ,]
+    if { $status == "FAIL" } {
+      failure [format "step %s %s %.1f ps, limit %.0f ps" $partition $label $difference $skew_step]
+    }
+  }
+}
+puts $text ""
 close $table
 
-set summary [format "clocks %s: partition skew %.1f ps (%s %s), tile skew %.1f ps (%s), %d crossing pairs |d| up to %.1f ps, insertion %s" \
-  $corner {*}$worst_partition {*}$worst_tile $pair_count $worst_crossing [join $insertion {, }]]
+set summary [format "clocks %s: partition skew %.1f ps (%s %s), tile skew %.1f ps (%s), %d crossing pairs |d| up to %.1f ps, reset steps up to %.1f ps, insertion %s" \
+  $corner {*}$worst_partition {*}$worst_tile $pair_count $worst_crossing $worst_step [join $insertion {, }]]
 if { $development } {
   append summary ", DEVELOPMENT (no tile parasitics)"
 }
