@@ -139,3 +139,60 @@ proc delay_test_input { mux test_clock target cell name } {
   utl::info FLW 980 [format "%s test input delayed by %d buffers, %.1f ps against %.1f" \
     [$mux getName] $count $arrival $target]
 }
+
+# a faster flavour of a cell, wrapper cells included, whose dont_touch bars the swap
+proc swap_to_slvt { inst } {
+  regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast_name
+  set fast_master [[ord::get_db] findMaster $fast_name]
+  if { $fast_master == "NULL" || $fast_name == [[$inst getMaster] getName] } {
+    return
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $fast_master
+  $inst setDoNotTouch $kept
+}
+
+# Levels of the clock-generation chain, one above the other on one line of buffers from the tap, each at its
+# target arrival. Coarse buffers come first, then one trim buffer whose cell is chosen to land nearest the target,
+# since the coarse cell alone puts a level up to half its delay off and a step twice that.
+proc chain_levels { tap_net levels targets center } {
+  set block [ord::get_db_block]
+  set previous [slow_arrival [lindex [dict get $levels 0] 0] clk_smp]
+  foreach level [lsort -integer [dict keys $targets]] {
+    set later {}
+    foreach pin_level [lsort -integer [dict keys $levels]] {
+      if { $pin_level >= $level } {
+        lappend later {*}[dict get $levels $pin_level]
+      }
+    }
+    set target [dict get $targets $level]
+    set count 0
+    set arrival [slow_arrival [lindex $later 0] clk_smp]
+    while { $target - $arrival > $::env(CLOCK_TRIM_RANGE) } {
+      set tap_net [buffer_loads $tap_net $later $::env(CLOCK_TAP_CELL) clk_gen_step${level}_$count $center]
+      incr count
+      set arrival [slow_arrival [lindex $later 0] clk_smp]
+    }
+    set name clk_gen_step${level}_$count
+    set tap_net [buffer_loads $tap_net $later [lindex $::env(CLOCK_TRIM_CELLS) 0] $name $center]
+    set trim [$block findInst $name]
+    set best {}
+    foreach cell $::env(CLOCK_TRIM_CELLS) {
+      $trim swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr { abs([slow_arrival [lindex $later 0] clk_smp] - $target) }]
+      if { $best == {} || $error < $best_error } {
+        set best $cell
+        set best_error $error
+      }
+    }
+    $trim swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    set arrival [slow_arrival [lindex $later 0] clk_smp]
+    utl::info FLW 977 [format "clock-generation level %d: %d buffers and %s, %.1f ps against %.1f, step %.1f ps" \
+      $level $count $best $arrival $target [expr { $arrival - $previous }]]
+    set previous $arrival
+  }
+  return $tap_net
+}

@@ -1,8 +1,8 @@
 # Clock structure on the built trees. The dividers and the reset steps that align them are clock-generation
 # registers. They leave the sample tree for a chain of their own from the sample root mux, so that the
 # divided clocks start early. The sample and DAC trees are then delayed at their roots until their sinks lie
-# CLOCK_DIVIDED_OFFSET before the sequencer sinks and level with them, and the steps of the chain are spread
-# evenly between the dividers and the sample mean.
+# CLOCK_DIVIDED_OFFSET before the sequencer sinks and level with them, and the levels of the chain are spread
+# evenly between the dividers and the rst_sync port register.
 source $::env(HOOK_DIR)/clock_report.tcl
 source $::env(HOOK_DIR)/clock_procs.tcl
 
@@ -17,8 +17,9 @@ set smp_root [[$smp_mux findITerm Y] getNet]
 set divided_clock clk_seq
 
 # clock-generation group
-# Step k of the reset chain hangs |5 - k| taps above the dividers. The first and last steps stay on the tree,
-# at the domain mean, since the first is the rst_sync port register.
+# The chain steps down from s0 to the dividers and back up to s9 in equal steps: step k hangs on level 5 - k
+# up to s4 and on level k - 4 from s5, so that s4 and s5, which give the dividers their phase, lie one step
+# above them. s10 stays on the tree at the domain mean.
 set dividers {}
 array unset steps
 foreach inst [$block getInsts] {
@@ -61,16 +62,13 @@ foreach port {clk_seq_o clk_dac_o} {
   lappend loop_cells $driver
 }
 
-# SLVT for the dividers and the inverters behind them, which start every divided tree
+# SLVT for the dividers, the inverters and output buffers behind them and the loop-back root muxes, which
+# start every divided tree. The divided path from the tap sets the span of the reset chain.
 foreach inst $loop_cells {
-  if { [$inst isDoNotTouch] } {
-    continue
-  }
-  regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast_name
-  set fast_master [[ord::get_db] findMaster $fast_name]
-  if { $fast_master != "NULL" } {
-    $inst swapMaster $fast_master
-  }
+  swap_to_slvt $inst
+}
+foreach port {clk_seq_i clk_dac_i} {
+  swap_to_slvt [root_mux_of_port $port]
 }
 
 # The dividers' next-state gates follow them, since a divider drives its output with an x1 cell.
@@ -105,8 +103,8 @@ foreach inst $dividers {
   dict lappend levels 0 [$inst findITerm CLK]
 }
 foreach index [array names steps] {
-  set level [expr { abs($index - 5) }]
-  if { $level < 5 } {
+  set level [expr { $index <= 4 ? 5 - $index : $index - 4 }]
+  if { $level <= 5 } {
     dict lappend levels $level [$steps($index) findITerm CLK]
     $steps($index) setLocation {*}$center
   }
@@ -142,34 +140,18 @@ if { [$block findBTerm clk_dac_i] != "NULL" } {
 }
 
 # chain steps
+# The top level holds s0, the rst_sync port register, which sign-off wants within a twentieth of the period of
+# the sample mean, and s9, from which the divided domains take their reset within the crossing bound.
 set tap_arrival [slow_arrival [lindex [dict get $levels 0] 0] clk_smp]
 set smp_mean [lindex [domain_means slow clk_smp] 1]
-# The divided domains take their reset from the step on level 4, which must lie within the crossing bound of
-# their sinks, so level 4 goes CLOCK_RESET_LEAD before the latest divided mean, and the lower levels are spread
-# evenly below it.
 set divided_mean [tcl::mathfunc::max {*}[lmap clock {clk_seq clk_dac} { lindex [domain_means slow $clock] 1 }]]
-set top_level [expr { $divided_mean - $::env(CLOCK_RESET_LEAD) }]
-set step [expr { ($top_level - $tap_arrival) / 4 }]
-for { set level 1 } { $level < 5 } { incr level } {
-  set later {}
-  dict for {pin_level pins} $levels {
-    if { $pin_level >= $level } {
-      lappend later {*}$pins
-    }
-  }
-  set target [expr { $tap_arrival + $level * $step }]
-  set count 0
-  set arrival [slow_arrival [lindex $later 0] clk_smp]
-  set added 0
-  while { $arrival < $target - $added / 2 } {
-    set before $arrival
-    set tap_net [buffer_loads $tap_net $later $tap_cell clk_gen_step${level}_$count $center]
-    incr count
-    set arrival [slow_arrival [lindex $later 0] clk_smp]
-    set added [expr { $arrival - $before }]
-  }
-  utl::info FLW 977 [format "clock-generation level %d: %d buffers, %.1f ps against %.1f" $level $count $arrival $target]
+set top_level [expr { max($smp_mean - $::env(CLOCK_PORT_LEAD), $divided_mean - $::env(CLOCK_RESET_LEAD)) }]
+set step [expr { ($top_level - $tap_arrival) / 5 }]
+set targets [dict create]
+for { set level 1 } { $level <= 5 } { incr level } {
+  dict set targets $level [expr { $tap_arrival + $level * $step }]
 }
+set tap_net [chain_levels $tap_net $levels $targets $center]
 
 # shift clock
 # scan_clk drives the root muxes straight from its port, which sign-off wants behind a buffer.

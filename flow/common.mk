@@ -63,9 +63,16 @@ export CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_TAP_BUFFERS = 1
 export CLOCK_DIVIDED_OFFSET = 115
-# The reset step that the divided domains sample lies this far before their mean (ps), inside the
-# specification's 120 ps crossing bound with room for routing.
-export CLOCK_RESET_LEAD = 105
+# The top level of the reset chain lies CLOCK_PORT_LEAD before the sample mean, or CLOCK_RESET_LEAD before the
+# divided mean if that is later, as estimated at the tree stage (ps). After routing, a partition's chain came out
+# 6% longer than the estimate and its sample mean 14 ps earlier: a port lead of 25 ps put s0 1.3 ps from the
+# routed mean, with steps up to 60.8 ps.
+export CLOCK_PORT_LEAD = 50
+export CLOCK_RESET_LEAD = 150
+# Chain levels take coarse tap cells until CLOCK_TRIM_RANGE is left, then one of the trim cells.
+export CLOCK_TRIM_RANGE = 40
+export CLOCK_TRIM_CELLS = BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

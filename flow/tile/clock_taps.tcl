@@ -2,8 +2,8 @@
 # delay cells at each partition's pin bring it to the sample target less the partition's own insertion.
 # The top's sample registers lie behind the root mux in tile_clocks and are delayed at the mux to the sample
 # target. The divider and its reset steps leave the sample tree for a tap chain from the root mux, which is
-# delayed until the top's sequencer sinks keep the partitions' offset, and the steps are spread evenly between
-# the divider and the step that the sequencer reset samples.
+# delayed until the top's sequencer sinks keep the partitions' offset, and the levels of the chain are spread
+# evenly between the divider and the step that the sequencer reset samples.
 source $::env(HOOK_DIR)/clock_report.tcl
 source $::env(HOOK_DIR)/clock_procs.tcl
 
@@ -81,7 +81,8 @@ set smp_root [[$smp_mux findITerm Y] getNet]
 lassign [$smp_mux getLocation] mux_x mux_y
 
 # clock-generation group
-# Step k of the reset chain hangs |5 - k| taps above the divider. The first and last steps stay on the tree.
+# The chain steps down from s0 to the divider and back up to s9 in equal steps: step k hangs on level 5 - k up
+# to s4 and on level k - 4 from s5.
 set dividers {}
 array unset steps
 foreach inst [$block getInsts] {
@@ -90,20 +91,32 @@ foreach inst [$block getInsts] {
     lappend dividers $inst
   } elseif { [regexp {\.u_reset[a-z_]*\.step_q\\?\[([0-9]+)\\?\]} $name -> index] } {
     set steps($index) $inst
+  } elseif { [string match "*.u_reset_align.seq_reset_q*" $name] } {
+    set seq_reset $inst
   }
+}
+if { ![info exists seq_reset] } {
+  utl::error FLW 993 "no sequencer reset register u_reset_align.seq_reset_q"
 }
 set step_count [array size steps]
 if { [llength $dividers] == 0 || $step_count < 6 || $step_count > 11 } {
   utl::error FLW 973 "found [llength $dividers] divider registers and $step_count reset steps"
 }
 set center [[lindex $dividers 0] getLocation]
+
+# The divided path from the tap sets the span of the reset chain, so the sequencer root mux is SLVT.
+set seq_mux [$block findInst u_clocks.u_seq_mux.u_mux]
+if { $seq_mux == "NULL" } {
+  utl::error FLW 981 "no sequencer root mux u_clocks.u_seq_mux.u_mux"
+}
+swap_to_slvt $seq_mux
 set levels [dict create]
 foreach inst $dividers {
   dict lappend levels 0 [$inst findITerm CLK]
 }
 foreach index [array names steps] {
-  set level [expr { abs($index - 5) }]
-  if { $level < 5 } {
+  set level [expr { $index <= 4 ? 5 - $index : $index - 4 }]
+  if { $level <= 5 } {
     dict lappend levels $level [$steps($index) findITerm CLK]
     $steps($index) setLocation {*}$center
   }
@@ -140,35 +153,33 @@ while { $seq_mean < $divided_target - $added / 2 } {
 }
 utl::info FLW 985 [format "divider tap: %d buffers, clk_seq mean %.1f ps against %.1f" $count $seq_mean $divided_target]
 
+# The sequencer reset register samples s9 across the crossing, so it leaves its leaf buffer for the net ahead
+# of it, at the early end of its domain, and s9 can sit lower.
+set reset_pin [$seq_reset findITerm CLK]
+set reset_arrival [slow_arrival $reset_pin clk_seq]
+set leaf [[[$reset_pin getNet] getFirstOutput] getInst]
+if { [$leaf findITerm A] == "NULL" } {
+  utl::error FLW 994 "the sequencer reset register's clock comes from [$leaf getName], not from a buffer"
+}
+$reset_pin disconnect
+$reset_pin connect [[$leaf findITerm A] getNet]
+estimate_parasitics -placement
+utl::info FLW 995 [format "sequencer reset register ahead of %s: %.1f ps, was %.1f" [$leaf getName] \
+  [slow_arrival $reset_pin clk_seq] $reset_arrival]
+
 # chain steps
+# The divided domains take their reset from s9 on the top level, which must lie within the crossing bound of their
+# sinks. s0 on the same level takes rst_sync from the sample tree.
 set tap_arrival [slow_arrival [lindex [dict get $levels 0] 0] clk_smp]
 set smp_mean [lindex [domain_means slow clk_smp] 1]
-# The divided domains take their reset from the step on level 4, which must lie within the crossing bound of
-# their sinks, so level 4 goes CLOCK_RESET_LEAD before the latest divided mean, and the lower levels are spread
-# evenly below it.
-set divided_mean [tcl::mathfunc::max {*}[lmap clock {clk_seq} { lindex [domain_means slow $clock] 1 }]]
-set top_level [expr { $divided_mean - $::env(CLOCK_RESET_LEAD) }]
-set step [expr { ($top_level - $tap_arrival) / 4 }]
-for { set level 1 } { $level < 5 } { incr level } {
-  set later {}
-  dict for {pin_level pins} $levels {
-    if { $pin_level >= $level } {
-      lappend later {*}$pins
-    }
-  }
-  set target [expr { $tap_arrival + $level * $step }]
-  set count 0
-  set arrival [slow_arrival [lindex $later 0] clk_smp]
-  set added 0
-  while { $arrival < $target - $added / 2 } {
-    set before $arrival
-    set tap_net [buffer_loads $tap_net $later $tap_cell clk_gen_step${level}_$count $center]
-    incr count
-    set arrival [slow_arrival [lindex $later 0] clk_smp]
-    set added [expr { $arrival - $before }]
-  }
-  utl::info FLW 977 [format "clock-generation level %d: %d buffers, %.1f ps against %.1f" $level $count $arrival $target]
+set divided_mean [lindex [domain_means slow clk_seq] 1]
+set top_level [expr { max($smp_mean - $::env(CLOCK_PORT_LEAD), $divided_mean - $::env(CLOCK_RESET_LEAD)) }]
+set step [expr { ($top_level - $tap_arrival) / 5 }]
+set targets [dict create]
+for { set level 1 } { $level <= 5 } { incr level } {
+  dict set targets $level [expr { $tap_arrival + $level * $step }]
 }
+set tap_net [chain_levels $tap_net $levels $targets $center]
 
 # rst_n port register
 # Sign-off counts the rst_n budget from the mean of every clk_smp register of the top, the reset chain's
@@ -194,20 +205,45 @@ if { $port_register == {} } {
   utl::error FLW 991 "no rst_n port register pin_reset_q\[0\]"
 }
 set register_mean [expr { [::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+# The register stands by the west pin, far from the chain. A buffer beside the chain drives its clock wire,
+# which on a chain level itself slowed that level's buffer by some 15 ps after routing.
+set clock_pin [$port_register findITerm CLK]
+set first_pin [lindex [dict get $levels 1] 0]
+$clock_pin disconnect
+$clock_pin connect [$first_pin getNet]
+buffer_loads [$first_pin getNet] [list $clock_pin] $tap_cell clk_gen_rst_n $center
+set branch_delay [expr { [slow_arrival $clock_pin clk_smp] - [slow_arrival $first_pin clk_smp] }]
 set best_level {}
 dict for {level pins} $levels {
-  set arrival [slow_arrival [lindex $pins 0] clk_smp]
+  set arrival [expr { [slow_arrival [lindex $pins 0] clk_smp] + $branch_delay }]
   if { $best_level == {} || abs($arrival - $register_mean) < abs($best_arrival - $register_mean) } {
     set best_level $level
     set best_arrival $arrival
   }
 }
-set clock_pin [$port_register findITerm CLK]
-set level_net [[lindex [dict get $levels $best_level] 0] getNet]
-$clock_pin disconnect
-$clock_pin connect $level_net
-utl::info FLW 992 [format "rst_n port register on chain level %s at %.1f ps, register mean %.1f ps" $best_level \
+set branch_input [[$block findInst clk_gen_rst_n] findITerm A]
+$branch_input disconnect
+$branch_input connect [[lindex [dict get $levels $best_level] 0] getNet]
+estimate_parasitics -placement
+utl::info FLW 992 [format "rst_n port register below chain level %s at %.1f ps, register mean %.1f ps" $best_level \
   [slow_arrival $clock_pin clk_smp] $register_mean]
+
+# The repairs leave the register's input alone, from the port on. Its 60 ps minimum budget covers hold at FF
+# (+28 ps without delay cells), and a hold buffer there costs setup against the tile-wide mean, which flat timing
+# checks (run R5: one buffer on the port net, -18.2 ps at SS; the input buffer resized to a delay cell, -13.9 ps).
+set net [[$port_register findITerm D] getNet]
+while { $net != "NULL" } {
+  $net setDoNotTouch 1
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
+    break
+  }
+  [$driver getInst] setDoNotTouch 1
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if { [$net getBTermCount] == 0 } {
+  utl::error FLW 996 "the rst_n register's input does not reach the port through single-input cells"
+}
 
 # shift clock
 # The partitions' scan_clk pins lie up to 400 um from the port, so a chain of repeaters runs west to east.
@@ -221,10 +257,6 @@ buffer_scan_clock $root_cell [lmap entry [lsort -integer -index 0 $scan_pins] { 
 # In shift the top's sequencer tree takes scan_clk straight at its mux, ahead of the sample tree, and the hclk
 # tree leaves the sequencer tree early. Delays at their test inputs put the sequencer tree at its functional
 # offset and the hclk tree level with it, since the load bridge's paths run both ways between them.
-set seq_mux [$block findInst u_clocks.u_seq_mux.u_mux]
-if { $seq_mux == "NULL" } {
-  utl::error FLW 981 "no sequencer root mux u_clocks.u_seq_mux.u_mux"
-}
 set hclk_mux [root_mux_of_port hclk]
 delay_test_input $seq_mux scan_clk_seq [functional_test_arrival $seq_mux clk_seq $smp_mux] $tap_cell scan_clk_seq_delay
 set hclk_target [expr { [slow_arrival [$seq_mux findITerm Y] scan_clk_seq] + [tree_insertion $seq_mux clk_seq] \

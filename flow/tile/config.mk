@@ -51,6 +51,7 @@ export CLOCK_SMP_INSERTION = 650
 export CLOCK_DIVIDED_INSERTION = 765
 # The routed tile of run R4 came out 12 ps (partition pins) to 40 ps (the top's sample registers) earlier than
 # the tree stage's estimate, and its reset chain 27 ps further than its sequencer tree; the targets at the tree
-# stage and the lead of the divided domains' reset step carry these differences.
+# stage and the lead of the divided domains' reset step carry these differences (a lead of 80 ps gave 94.5 with
+# the sequencer reset register on its leaf buffer, 115 ps ahead of it 100.5 ps with steps up to 59.9 ps).
 export CLOCK_ROUTE_ALLOWANCE = 20
-export CLOCK_RESET_LEAD = 80
+export CLOCK_RESET_LEAD = 120
