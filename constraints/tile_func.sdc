@@ -71,10 +71,13 @@ set_output_delay {*}$outside -max 667 [get_ports tile_ready]
 set_output_delay {*}$outside -min 0 [get_ports tile_ready]
 
 # The chip's reset controller releases rst_n on one clk_smp edge at every tile. It gets half the clk_smp period
-# outside, the split that the feedback ports have on clk_seq.
+# outside, the split that the feedback ports have on clk_seq. The top's own clk_smp registers are the reset chain
+# alone, so their mean lies 85 ps (FF) to 115 ps (SS) before the tile-wide mean at which the chip's releasing
+# register is clocked. rst_n therefore changes no earlier than 60 ps after the mean counted here, which spares
+# the pin register the hold buffers that would cost its setup against the tile-wide mean.
 set outside [at_mean_arrival clk_smp]
 set_input_delay {*}$outside -max 333 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 60 [get_ports rst_n]
 
 # AHB-Lite
 set outside [at_mean_arrival hclk]

@@ -261,42 +261,60 @@ In shift, scan_clk enters every root mux of a level. The divided roots' test inp
 Clock-generation group
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The dividers and the reset stages around them are clock-generation registers. They form a group of their own, outside the skew groups. rst_sync is captured by s0 on the tree at the clk_smp mean, because s0 is a port register and the sign-off clock check holds port registers close to the domain mean. The chain then steps down to the divider tap through registers on intermediate taps and climbs back. rst_seq and rst_dac sample s9, which therefore sits on the tap level that lies CLOCK_RESET_LEAD before the divided mean (105 ps in a partition, 80 ps at the top, where the chain came out 27 ps further ahead of its routed sequencer tree than the estimate said), and the lower levels are spread evenly between the tap and that level. s10 is on the tree. At the top the rst_n port register sits on the chain level nearest the mean of the top's clk_smp registers, because sign-off counts the rst_n budget from that mean, which includes the chain.
+The dividers and the reset stages around them are clock-generation registers. They form a group of their own, outside the skew groups, on a line of buffers that leaves the sample root mux ahead of the sample tree. The line has five levels above the dividers, spaced evenly. The chain steps down from s0 to the dividers and back up to s9: step s\ *k* hangs on level 5 − *k* up to s4 and on level *k* − 4 from s5. s4 and s5, which give the dividers their phase, therefore lie one level above them, and every register-to-register hop of the chain, s4 and s5 to the dividers included, spans one level. s10 is on the sample tree.
+
+The top level is set by two registers. s0 captures rst_sync, and sign-off holds a port register close to its domain's mean. s9 launches into rst_seq and rst_dac, across the crossing bound of 120 ps. The top level lies CLOCK_PORT_LEAD (50 ps) before the sample mean or CLOCK_RESET_LEAD before the divided mean, whichever is later, as estimated at the tree stage. In a partition the port lead decides. At the top, where s0 is internal, the reset lead (120 ps) decides, and the sequencer reset register leaves its leaf buffer for the net ahead of it, at the early end of its domain, so that s9 can stand lower. Each level is reached with coarse tap cells and one trim cell, chosen among nine buffers so that the level lands within a few picoseconds of its target.
+
+The span from the dividers to the top level is the divided path less the lead, and the plan's 60 ps steps leave five levels little room. The divided path was therefore shortened with SLVT cells at the dividers' outputs: the output buffers at ``clk_seq_o`` and ``clk_dac_o`` and the loop-back root muxes in a partition, and the sequencer root mux at the top. A partition's chain still spans 279 ps at SS against the 300 ps that five steps allow.
 
 .. list-table::
    :header-rows: 1
 
    * - register
      - level
-     - arrival at SS in channel 0, run R4 (ps from the tile pin)
-   * - both divider registers, s5
-     - tap
-     - 347
-   * - s4, s6
+     - arrival at SS in channel 0 (ps from the tile pin)
+     - at the top
+   * - dividers
+     - 0
+     - 368
+     - 369
+   * - s4, s5
      - 1
-     - 424
-   * - s3, s7
+     - 419
+     - 418
+   * - s3, s6
      - 2
-     - 524
-   * - s2, s8
+     - 478
+     - 474
+   * - s2, s7
      - 3
-     - 600
-   * - s1, s9
+     - 533
+     - 530
+   * - s1, s8
      - 4
-     - 699
-   * - s0, s10
-     - tree
-     - 653
+     - 589
+     - 584
+   * - s0, s9
+     - 5
+     - 647
+     - 634
+   * - s10
+     - sample tree
+     - 652
+     - none
    * - rst_seq, rst_dac
      - divided trees
-     - 750, 760
+     - 741, 753
+     - 722
 
-The plan asks for steps of at most 60 ps, so that no path of the chain loses more than that to skew. The span from the tap to s9 is the divided path from the tap less CLOCK_RESET_LEAD, about 350 ps after routing, so four levels give steps of 76 to 100 ps, the buffers' granularity deciding which. That miss is listed among the open items. It costs setup on the descending half of the chain, which has a single register-to-register hop each, and hold on the ascending half, which repair pads. The clock report lists each member's arrival and step.
+The steps are at most 59.1 ps at SS in a partition and 55.9 ps at the top, and the sequencer and DAC resets sample s9 94 to 106 ps after it (flat routed tile of run R5, clock report). s0 lies 16 ps before the partition's sample mean at SS. From SS to FF the chain's buffers speed up more than the sample tree, which puts s0 39 ps before the mean at FF, outside sign-off's port window of 33 ps, so the partition's sign-off lists s0 as a register at a written offset. A later s0 would take the steps past 60 ps at SS. The rst_sync budget loses those 39 ps at FF, where it has more than 200 ps to spare.
 
 Port budgets
 ------------
 
 Port budgets count from the mean clock arrival at the registers, since the neighbour tiles match this tile's insertion delays. The specification's limits give the budgets of the DAC words, the feedback, the start strobe and the AHB ports. The remaining ports are budgeted as follows.
+
+The top's own clk_smp registers are the reset chain and the rst_n pipeline alone, so the mean that a run of the top counts the rst_n budget from lies 85 ps (FF) to 115 ps (SS) before the tile-wide clk_smp mean, at which the chip's releasing register is clocked. rst_n therefore changes no earlier than 60 ps after the mean of the top, and the pin register needs no hold buffer. A hold buffer there would cost setup against the tile-wide mean, from which flat timing counts the same 333 ps.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +324,7 @@ Port budgets count from the mean clock arrival at the registers, since the neigh
      - budget
    * - rst_n
      - clk_smp
-     - input delay 0 to 333 ps
+     - input delay 60 to 333 ps
    * - tile_ready
      - clk_seq
      - output delay 0 to 667 ps

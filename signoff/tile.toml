@@ -57,7 +57,7 @@ uncertainty_ns = [0.008, 0.150]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.333]
+input_ns = [0.060, 0.333]
 
 [[timing.port]]
 name = ["tile_ready"]
