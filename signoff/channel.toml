@@ -48,6 +48,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# s0 of the reset chain takes rst_sync and stands on the chain's top level, one step above s1. At SS it lies
+# 16 ps before the sample mean; from SS to FF the chain's buffers speed up more than the sample tree, which puts
+# it 39 ps before the mean at FF. Any later, the chain's steps pass 60 ps at SS.
+[[timing.offset]]
+name = ["u_clocks.u_reset.step_q*"]
+reason = "clock-generation registers at written offsets: the reset chain, whose s0 takes rst_sync on the chain's top level"
+
 # partition pin budgets, as the functional constraints write them
 [[timing.port]]
 name = ["rst_sync"]
