@@ -205,13 +205,14 @@ if { $port_register == {} } {
   utl::error FLW 991 "no rst_n port register pin_reset_q\[0\]"
 }
 set register_mean [expr { [::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-# The register stands by the west pin, far from the chain. A buffer beside the chain drives its clock wire,
-# which on a chain level itself slowed that level's buffer by some 15 ps after routing.
+# The register stands by the west pin, far from the chain. A root cell beside the chain drives its clock wire,
+# which on a chain level itself slowed that level's buffer by some 15 ps after routing, and behind a tap cell
+# came in at 55 ps of slew, so that hold at SS missed by 0.2 ps (run R5).
 set clock_pin [$port_register findITerm CLK]
 set first_pin [lindex [dict get $levels 1] 0]
 $clock_pin disconnect
 $clock_pin connect [$first_pin getNet]
-buffer_loads [$first_pin getNet] [list $clock_pin] $tap_cell clk_gen_rst_n $center
+buffer_loads [$first_pin getNet] [list $clock_pin] $root_cell clk_gen_rst_n $center
 set branch_delay [expr { [slow_arrival $clock_pin clk_smp] - [slow_arrival $first_pin clk_smp] }]
 set best_level {}
 dict for {level pins} $levels {
