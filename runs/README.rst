@@ -196,3 +196,43 @@ Each run that decided something has a record beside this table. A run is named b
      - pass at both levels
      - 22,156 and 113,856
      - Release 1.0
+   * - R5
+     - channel
+     - GDS, reset chain in five equal levels
+     - 20.0 (flow timing)
+     - 0
+     - 15.1 (scan_clk)
+     - not read
+     - 0
+     - 22,156
+     - Reset chain and rst_n
+   * - R5
+     - tile
+     - GDS, reset chain in five equal levels, rst_n without delay cells
+     - 63.3 (flow timing)
+     - 0
+     - 14.8 (scan_clk_seq)
+     - not read
+     - 0
+     - 113,856
+     - Reset chain and rst_n
+   * - F4
+     - channel
+     - whole sign-off of R5
+     - 25.7 (func, SS)
+     - 0
+     - 14.2 (FF, both modes)
+     -
+     - 0 (DRC deck)
+     - 22,156
+     - Reset chain and rst_n
+   * - F4
+     - tile
+     - whole sign-off of R5
+     - 90.4 (func, SS)
+     - 0
+     - 11.4 (shift, FF)
+     -
+     - 0 (DRC deck)
+     - 113,856
+     - Reset chain and rst_n
