@@ -3,7 +3,7 @@ Integration notes
 
 Gittern-AWG is the waveform sequencer tile of an AWG chip in ASAP7 that holds four such tiles. A tile drives four DAC channels at 3 GS/s. It holds one hardened channel partition (``awg_channel``), placed four times as u_channel_0 to u_channel_3 from west to east along the south edge, and the shared top logic (``gittern_tile``) in an L-shaped area along the west and north edges. Each channel steps its own command table, plays stored waveforms on four pulse generators with their own NCOs, and sends eight 16-bit samples in every 128-bit word to its DAC PHY on its own clk_dac. The top holds the AHB-Lite slave that loads every memory, the shared frequency and phase table, the feedback router from the readout tile, the timebase with the start strobe, and the reset pipeline that aligns the tile's nine clock dividers. All sample clocks come from clk_smp (1.5 GHz), which the tile divides by 2 (clk_seq) and by 4 (clk_dac), and the AHB clock hclk (200 MHz) is asynchronous to them. The ports are specified in the Interface chapter, and the floorplan and clocking in the Design plan.
 
-Every figure below names its run. R4 is the layout of both levels on the frozen outline, and the project's clock report, flat timing, scan flush and M7 check were run on it. F3 is the whole sign-off of each level on the R4 layouts. Both are described in the run record Closure on the frozen outline. The tile is not signed off. In F3 the tile passes 29 checks and the channel 27, and each level has one check open, listed with the other open items at the end.
+Every figure below names its run. R5 is the current layout of both levels on the frozen outline, and the project's clock report, flat timing, scan flush and M7 check were run on it. F4 is the whole sign-off of each level on the R5 layouts. Both are described in the run record Reset chain and rst_n. R4 and F3 are the runs before (run record Closure on the frozen outline), from which R5 differs in the clock-generation chains, the cells of the divided paths and the rst_n path, and the figures that name them were not measured again. The tile is not signed off. In F4 the tile passes 29 checks and the channel 27, and each level has one check open, listed with the other open items at the end.
 
 Outline and layers
 ------------------
@@ -75,9 +75,9 @@ The chip delivers clk_smp at the south edge, and hclk and scan_clk at the west e
 
 Insertion delay counts from the tile pin clk_smp (hclk from its own pin) to the register clock pins, as the mean over the registers of a domain. The targets are 650 ps for clk_smp and 765 ps for the divided clocks at SS, each within 30 ps, so that a neighbour built to the same targets clocks its registers together with this tile's. The chip must deliver clk_smp to the four tile pins with equal delay, within its own skew budget. The port budgets count from the mean at every corner, so the neighbours must also match the TT and FF means below.
 
-The clock report on R4 gives the following, on the routed netlists with the flow's own extraction (one RC rule set for every corner), with propagated clocks and without OCV derates. Clock gates, macros and the clock-generation registers are not counted among the sinks.
+The clock report on R5 gives the following, on the routed netlists with the flow's own extraction (one RC rule set for every corner), with propagated clocks and without OCV derates. Clock gates, macros and the clock-generation registers are not counted among the sinks.
 
-.. list-table:: Clock arrival, ps from the pin (R4)
+.. list-table:: Clock arrival, ps from the pin (R5)
    :header-rows: 1
 
    * - domain
@@ -90,68 +90,68 @@ The clock report on R4 gives the following, on the routed netlists with the flow
    * - clk_smp
      - tile
      - 17,738
-     - 658.7
-     - 491.5
-     - 398.1
-     - 43.8 / 43.4 / 41.7
+     - 667.8
+     - 498.4
+     - 403.9
+     - 39.8 / 44.0 / 46.6
    * - clk_smp
      - each partition
      - 4,434
-     - 652.6 to 663.1
-     - 487.5 to 494.8
-     - 396.1 to 400.5
-     - 24.6 / 25.2 / 26.5
+     - 663.1 to 672.0
+     - 494.4 to 503.1
+     - 399.6 to 409.9
+     - 23.4 / 24.1 / 25.7
    * - clk_smp
      - top
      - 2
-     - 632.1
-     - 465.2
-     - 373.3
-     - 1.6 / 1.2 / 1.0
+     - 643.7
+     - 471.6
+     - 376.7
+     - 0.2 / 0.2 / 0.2
    * - clk_seq
      - tile
      - 13,453
-     - 749.1
-     - 558.2
-     - 451.6
-     - 40.3 / 26.3 / 21.7
+     - 750.5
+     - 564.2
+     - 460.2
+     - 36.5 / 27.0 / 36.8
    * - clk_seq
      - each partition
      - 3,128
-     - 741.6 to 752.2
-     - 553.8 to 561.2
-     - 449.6 to 454.0
-     - 18.4 / 16.5 / 17.3
+     - 744.9 to 753.7
+     - 560.2 to 569.0
+     - 456.5 to 466.8
+     - 14.8 / 15.0 / 16.1
    * - clk_seq
      - top
      - 941
-     - 767.0
-     - 563.9
-     - 452.2
-     - 15.4 / 18.4 / 20.2
+     - 763.7
+     - 563.0
+     - 452.3
+     - 22.2 / 23.8 / 25.1
    * - clk_dac
      - tile
      - 512
-     - 755.7
-     - 553.2
-     - 438.8
-     - 13.1 / 10.1 / 7.3
+     - 758.1
+     - 560.0
+     - 448.4
+     - 10.3 / 10.2 / 11.9
    * - clk_dac
      - each partition
      - 128
-     - 749.4 to 760.4
-     - 549.1 to 556.7
-     - 436.7 to 441.3
-     - 2.0 / 2.4 / 2.8
+     - 753.5 to 762.3
+     - 556.1 to 564.7
+     - 444.1 to 454.3
+     - 1.6 / 1.6 / 1.7
    * - hclk
      - top
      - 113
-     - 190.4
-     - 144.2
-     - 118.6
-     - 1.7 / 1.8 / 2.0
+     - 185.4
+     - 138.5
+     - 112.4
+     - 1.6 / 1.5 / 1.5
 
-The skew limits are 60 ps for a domain within a partition and 120 ps across the tile, and every domain meets them at every corner. At the 3,481 register pairs where clk_smp and a divided clock meet, the divided register's clock arrives 50.3 to 108.3 ps later at SS, 42.4 to 81.2 ps at TT and 36.1 to 71.3 ps at FF, against a limit of 120 ps. The clock report does not cover scan_clk, whose mean over the top's registers is 639.2 ps at SS in F3 (see Port budgets).
+The skew limits are 60 ps for a domain within a partition and 120 ps across the tile, and every domain meets them at every corner. At the 3,481 register pairs where clk_smp and a divided clock meet, the divided register's clock arrives 71.4 to 105.8 ps later at SS, 52.5 to 94.4 ps at TT and 41.3 to 97.9 ps at FF, against a limit of 120 ps (R5). The clock report does not cover scan_clk, whose mean over the top's registers is 642.6 ps at SS in F4 (see Port budgets).
 
 Port budgets
 ------------
@@ -183,7 +183,7 @@ Every port budget counts from the mean clock arrival at the registers of the por
      - Design plan, section Port budgets
    * - rst_n
      - clk_smp
-     - input, 0 to 333
+     - input, 60 to 333
      - Design plan, section Port budgets
    * - hresetn, hsel, haddr[31:0], htrans[1:0], hwrite, hsize[2:0], hburst[2:0], hprot[3:0], hmastlock, hready, hwdata[31:0]
      - hclk
@@ -210,27 +210,27 @@ The two timing views of the tile take their means over different registers. Sign
    :header-rows: 1
 
    * - clock
-     - sign-off of the tile, F3, SS / TT / FF
-     - clock report, R4, SS / TT / FF
+     - sign-off of the tile, F4, SS / TT / FF
+     - clock report, R5, SS / TT / FF
    * - clk_smp
-     - 543.8 / 396.7 / 314.2
-     - 658.7 / 491.5 / 398.1 (tile)
+     - 540.8 / 390.1 / 305.7
+     - 667.8 / 498.4 / 403.9 (tile)
    * - clk_seq
-     - 785.5 / 580.0 / 467.0
-     - 767.0 / 563.9 / 452.2 (top)
+     - 775.7 / 573.6 / 462.4
+     - 763.7 / 563.0 / 452.3 (top)
    * - clk_dac_ch\ *N*
      - not reported
-     - 749.4 to 760.4 / 549.1 to 556.7 / 436.7 to 441.3
+     - 753.5 to 762.3 / 556.1 to 564.7 / 444.1 to 454.3
    * - hclk
-     - 189.7 / 143.4 / 117.7
-     - 190.4 / 144.2 / 118.6
+     - 187.3 / 140.0 / 113.6
+     - 185.4 / 138.5 / 112.4
    * - scan_clk, shift mode
-     - 639.2 / 487.7 / 400.0
+     - 642.6 / 492.0 / 404.9
      - not reported
 
-Sign-off of the tile (F3) times every port against its budget in both modes at SS, TT and FF. Its least functional slacks are +55.6 ps for setup and +19.7 ps for hold over all paths, and +107.8 ps (setup) and +63.8 ps (hold) at the outputs. Flat timing of the tile on R4 gives the following least slacks at the ports that face the neighbours.
+Sign-off of the tile (F4) times every port against its budget in both modes at SS, TT and FF. Its least functional slacks are +90.4 ps for setup and +14.4 ps for hold over all paths, and +90.4 ps (setup) and +64.8 ps (hold) at the outputs. Flat timing of the tile on R5 gives the following least slacks at the ports that face the neighbours.
 
-.. list-table:: Port slack in flat timing (R4, ps)
+.. list-table:: Port slack in flat timing (R5, ps)
    :header-rows: 1
 
    * - ports
@@ -239,20 +239,25 @@ Sign-off of the tile (F3) times every port against its budget in both modes at S
      - max, FF
      - min, FF
    * - dac0_word to dac3_word
-     - 1396.9
-     - 160.7
-     - 1550.3
-     - 72.3
+     - 1399.3
+     - 161.0
+     - 1550.6
+     - 72.5
    * - fb_state, fb_valid
-     - 201.1
-     - 176.5
-     - 433.4
-     - 74.3
+     - 207.5
+     - 176.0
+     - 436.3
+     - 75.9
    * - start_strobe
-     - 393.8
-     - 180.3
-     - 539.5
-     - 77.4
+     - 397.4
+     - 176.9
+     - 540.6
+     - 79.8
+   * - rst_n
+     - 26.2
+     - 139.7
+     - 131.5
+     - 127.7
 
 Forwarded clocks
 ----------------
@@ -428,9 +433,9 @@ While rst_n is low the dividers, the forwarded clocks and the hclk side keep run
 
 tile_ready falls within 16 clk_smp cycles after the pin register samples rst_n low. While tile_ready is low, start_strobe and fb_valid are ignored, so the readout tile must wait for tile_ready before it sends either, and must take a fall of tile_ready as a sample reset of the tile.
 
-The pin register of rst_n stands on the reset chain rather than on the sample tree, so the mean that the rst_n budget counts from differs between the two timing views. Sign-off of the tile counts it from the mean of the top's own clk_smp registers, the reset chain's included, 543.8 ps after the clk_smp pin at SS (F3). There the register's clock is 20.1 ps from that mean, within the 33.3 ps that sign-off allows, and rst_n has at least +55.6 ps of setup at SS, +147.1 ps at TT and +190.3 ps at FF. Flat timing counts the budget from the tile-wide mean, 658.7 ps at SS (R4), and misses setup by 83.6 ps there, with four hold buffers on the path that sign-off's FF hold needs. The run record Closure on the frozen outline (section Flat timing) shows that no position of the register within sign-off's port-skew window meets flat timing with the full 333 ps, so the item stays open.
+The pin register of rst_n hangs on the reset chain through a clock buffer of its own rather than on the sample tree. The top's own clk_smp registers are the reset chain and the rst_n pipeline alone, so the mean that sign-off of the tile counts the rst_n budget from lies about 115 ps (SS) and 85 ps (FF) before the tile-wide clk_smp mean (668 ps at SS, R5), at which the chip's releasing register is clocked. The budget therefore has a minimum of 60 ps, and the layout puts no delay cell on the register's input path. Flat timing, which counts the 333 ps from the tile-wide mean, gives rst_n +26.2 ps of setup and +139.7 ps of hold at SS, and +131.5 and +127.7 ps at FF (R5). Sign-off of the tile counts the budget from the mean of the top's registers, 540.8 ps after the pin at SS (F4), and finds rst_n with +14.4 ps of hold at SS and +20.9 ps at TT, the least hold of the tile in those corners, and at least +95.6 ps of setup at SS.
 
-Until it is closed, the chip should count the rst_n budget from the tile-wide mean, which its neighbours match, and keep the maximum at 218 ps at SS (238 ps at TT, 249 ps at FF). That is 333 ps from sign-off's mean, and it meets flat timing of R4 at SS and FF as well. The minimum stays at 0.
+The chip must change rst_n no earlier than 60 ps after the mean of the top's clk_smp registers, which a releasing register clocked at the tile-wide mean meets with its clock-to-output and at least 85 ps to spare, and no later than 333 ps after the tile-wide mean.
 
 AHB reset
 ~~~~~~~~~
@@ -476,7 +481,7 @@ A shift leaves the dividers, every register and possibly the memories in an arbi
 Open items
 ----------
 
-The tile is not signed off. Tile F3 passes 29 checks and leaves its levels check open, and channel F3 passes 27 and leaves its sdc check open. Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run record Closure on the frozen outline (section Open after R4).
+The tile is not signed off. Tile F4 passes 29 checks and leaves its levels check open, and channel F4 passes 27 and leaves its sdc check open. Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run record Reset chain and rst_n (section Open after R5).
 
 .. list-table::
    :header-rows: 1
@@ -485,31 +490,25 @@ The tile is not signed off. Tile F3 passes 29 checks and leaves its levels check
      - figure
      - what it means for the chip
    * - The channel's constraints carry the divided clocks' measured source latency through the top's loop-back, which sign-off counts as help. It is listed as a tool item.
-     - Channel F3 fails the sdc check on it alone. Without the help, clk_smp to clk_dac is timed 220 ps early (-221 ps).
-     - Nothing at the ports. Flat timing of the tile traces the loop-back and has positive setup and hold on every divided clock at SS and FF (R4).
+     - Channel F4 fails the sdc check on it alone. Without the help, clk_smp to clk_dac is timed 220 ps early (-221 ps).
+     - Nothing at the ports. Flat timing of the tile traces the loop-back and has positive setup and hold on every divided clock at SS and FF (R5).
    * - The tile's levels check stays open because the channel's whole run is not PASS.
      - follows from the item above
      - nothing of its own
-   * - rst_n setup in flat timing of the tile
-     - -83.6 ps at SS (R4), while sign-off counts from an earlier mean and passes (F3)
-     - rst_n within 218 ps of the tile-wide mean at SS (see Sample reset)
-   * - The reset chain that aligns the dividers steps by more than the 60 ps that the Design plan asks for.
-     - 76 to 100 ps in the partitions, 74 to 87 ps at the top (R4)
-     - Nothing at the ports. Apart from rst_n, flat timing of R4 has positive setup and hold on every path at SS and FF, the chain's included.
-   * - Hold buffers that the flow's repair, with both corners in one session, put at the top
-     - 4,569 of the top's 10,231 cells (R4), most of them on paths far from a hold miss. The channel's 5,711 hold buffers were not analysed.
+   * - Hold buffers that the flow's repair, with both corners in one session, put at both levels
+     - 4,597 of the top's 10,197 cells and 5,706 in each partition (R5), most of the top's on paths far from a hold miss (R4 analysis)
      - area and leakage only
    * - The tile's clock targets carry a fixed allowance for the clock tree stage's estimate, which differs from the routed tile.
-     - The estimate comes out 12 to 40 ps later than the routed tile (R4), and the allowance is 20 ps.
-     - Nothing. The routed means meet their targets at SS (see Clocks).
+     - The allowance is 20 ps. The routed means meet their targets at SS (see Clocks).
+     - nothing
    * - Hold at the tile after the repair that follows the clock tree, on estimated wires
-     - clk_smp -19.3, clk_seq -5.3, scan_clk -24.3 and scan_clk_seq -24.6 ps. After the repair on the routed database +20.4, +39.9, +15.7 and +15.2 ps (R4).
+     - scan_clk -26.1 and scan_clk_seq -27.3 ps. After the repair on the routed database +15.2 and +14.8 ps (R5).
      - nothing, the routed layout has positive hold
    * - The tile's Liberty gives dac0_clk to dac3_clk and fb_clk no arc, and cannot relate the divided-clock ports to their clocks.
      - Flat arrivals at the pins 439 to 512 ps (DAC clocks) and 755 to 855 ps (fb_clk) at SS (R4, hand-off check)
      - The PHYs and the readout tile time against their own clocks (see Forwarded clocks and Hand-off views).
 
-Tile F3 closes the tile items that earlier sign-off runs had left open. Shift-mode hold, which missed by 118 ps at the load bridge in F2, is now at least +59.1 ps at SS and +1.7 ps at FF. Functional setup, which rst_sync to channel 3 missed by 0.5 ps in F2, is now at least +55.6 ps at SS. The rst_n port register is within its port-skew window, the power and IR checks run and pass, and the forwarded clocks are generated clocks in the shift mode too. The channel passes shift-mode hold in F3 (+16.9 ps). The clock report on R4 meets the insertion and skew targets that R2 missed, and R4 is laid out on the frozen outline.
+Run R5 closes the two items that R4 had left open besides the tool row. The reset chain steps by at most 59.1 ps in the partitions and 57.8 ps at the top (60 ps allowed), and flat timing of rst_n passes at SS and FF with the budget's new minimum of 60 ps (see Sample reset).
 
 Hand-off views
 --------------

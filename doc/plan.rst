@@ -263,7 +263,7 @@ Clock-generation group
 
 The dividers and the reset stages around them are clock-generation registers. They form a group of their own, outside the skew groups, on a line of buffers that leaves the sample root mux ahead of the sample tree. The line has five levels above the dividers, spaced evenly. The chain steps down from s0 to the dividers and back up to s9: step s\ *k* hangs on level 5 − *k* up to s4 and on level *k* − 4 from s5. s4 and s5, which give the dividers their phase, therefore lie one level above them, and every register-to-register hop of the chain, s4 and s5 to the dividers included, spans one level. s10 is on the sample tree.
 
-The top level is set by two registers. s0 captures rst_sync, and sign-off holds a port register close to its domain's mean. s9 launches into rst_seq and rst_dac, across the crossing bound of 120 ps. The top level lies CLOCK_PORT_LEAD (50 ps) before the sample mean or CLOCK_RESET_LEAD before the divided mean, whichever is later, as estimated at the tree stage. In a partition the port lead decides. At the top, where s0 is internal, the reset lead (120 ps) decides, and the sequencer reset register leaves its leaf buffer for the net ahead of it, at the early end of its domain, so that s9 can stand lower. Each level is reached with coarse tap cells and one trim cell, chosen among nine buffers so that the level lands within a few picoseconds of its target.
+The top level is set by two registers. s0 captures rst_sync, and sign-off holds a port register close to its domain's mean. s9 launches into rst_seq and rst_dac, across the crossing bound of 120 ps. The top level lies CLOCK_PORT_LEAD (50 ps) before the sample mean or CLOCK_RESET_LEAD before the divided mean, whichever is later, as estimated at the tree stage. In a partition the port lead decides. At the top, where s0 is internal, the reset lead (120 ps) decides, and the sequencer reset register leaves its leaf buffer for the net ahead of it, at the early end of its domain, so that s9 can stand lower. Each level is reached with coarse tap cells and one trim cell, chosen among nine buffers so that the level lands within a few picoseconds of its target. At the top the rst_n port register hangs below the chain level nearest the mean of the top's clk_smp registers, because sign-off counts the rst_n budget from that mean, through a root cell beside the chain that drives its long clock wire to the west pin.
 
 The span from the dividers to the top level is the divided path less the lead, and the plan's 60 ps steps leave five levels little room. The divided path was therefore shortened with SLVT cells at the dividers' outputs: the output buffers at ``clk_seq_o`` and ``clk_dac_o`` and the loop-back root muxes in a partition, and the sequencer root mux at the top. A partition's chain still spans 279 ps at SS against the 300 ps that five steps allow.
 
@@ -272,42 +272,42 @@ The span from the dividers to the top level is the divided path less the lead, a
 
    * - register
      - level
-     - arrival at SS in channel 0 (ps from the tile pin)
+     - arrival at SS in channel 0, run R5 (ps from the tile pin)
      - at the top
    * - dividers
      - 0
      - 368
-     - 369
+     - 374
    * - s4, s5
      - 1
      - 419
-     - 418
+     - 423
    * - s3, s6
      - 2
      - 478
-     - 474
+     - 480
    * - s2, s7
      - 3
-     - 533
-     - 530
+     - 534
+     - 538
    * - s1, s8
      - 4
      - 589
-     - 584
+     - 593
    * - s0, s9
      - 5
      - 647
-     - 634
+     - 645
    * - s10
      - sample tree
      - 652
      - none
    * - rst_seq, rst_dac
      - divided trees
-     - 741, 753
-     - 722
+     - 742, 753
+     - 728
 
-The steps are at most 59.1 ps at SS in a partition and 55.9 ps at the top, and the sequencer and DAC resets sample s9 94 to 106 ps after it (flat routed tile of run R5, clock report). s0 lies 16 ps before the partition's sample mean at SS. From SS to FF the chain's buffers speed up more than the sample tree, which puts s0 39 ps before the mean at FF, outside sign-off's port window of 33 ps, so the partition's sign-off lists s0 as a register at a written offset. A later s0 would take the steps past 60 ps at SS. The rst_sync budget loses those 39 ps at FF, where it has more than 200 ps to spare.
+The steps are at most 59.1 ps at SS in a partition and 57.8 ps at the top, and the sequencer and DAC resets sample s9 83 to 106 ps after it (flat routed tile of run R5, clock report). s0 lies 16 ps before the partition's sample mean at SS. From SS to FF the chain's buffers speed up more than the sample tree, which puts s0 39 ps before the mean at FF, outside sign-off's port window of 33 ps, so the partition's sign-off lists s0 as a register at a written offset. A later s0 would take the steps past 60 ps at SS. The rst_sync budget loses those 39 ps at FF, where it has more than 200 ps to spare.
 
 Port budgets
 ------------
