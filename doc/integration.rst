@@ -505,7 +505,7 @@ The tile is not signed off. Tile F4 passes 29 checks and leaves its levels check
      - scan_clk -26.1 and scan_clk_seq -27.3 ps. After the repair on the routed database +15.2 and +14.8 ps (R5).
      - nothing, the routed layout has positive hold
    * - The tile's Liberty gives dac0_clk to dac3_clk and fb_clk no arc, and cannot relate the divided-clock ports to their clocks.
-     - Flat arrivals at the pins 439 to 512 ps (DAC clocks) and 755 to 855 ps (fb_clk) at SS (R4, hand-off check)
+     - Flat arrivals at the pins 452 to 524 ps (DAC clocks) and 746 to 846 ps (fb_clk) at SS (R5, hand-off check)
      - The PHYs and the readout tile time against their own clocks (see Forwarded clocks and Hand-off views).
 
 Run R5 closes the two items that R4 had left open besides the tool row. The reset chain steps by at most 59.1 ps in the partitions and 57.8 ps at the top (60 ps allowed), and flat timing of rst_n passes at SS and FF with the budget's new minimum of 60 ps (see Sample reset).
@@ -550,7 +550,7 @@ Hand-off views
 
 The tile's Liberty relates every functional port to a clock pin of the tile: the DAC words, tile_ready, the feedback, start_strobe and rst_n to clk_smp, the AHB ports to hclk, and the scan ports to scan_clk. The divided clocks are generated inside the tile, so each arc of a clk_seq or clk_dac register is written against the clk_smp pin with the divider and the divided tree folded in, which is why the feedback setup is negative. The view cannot tell which clk_smp edges are clk_seq or clk_dac edges, and it has no arc for dac0_clk to dac3_clk and fb_clk. A timer that reads the view alone therefore launches and captures these ports on every clk_smp edge, which is pessimistic for every multi-cycle transfer. The chip times the DAC words against the PHY's own clk_dac and the feedback against the readout tile's own clk_seq, both built to the same insertion targets, as section Forwarded clocks describes.
 
-.. list-table:: Liberty against flat timing of the routed tile, view minus flat (ps, R4)
+.. list-table:: Liberty against flat timing of the routed tile, view minus flat (ps, R5)
    :header-rows: 1
 
    * - ports
@@ -559,27 +559,27 @@ The tile's Liberty relates every functional port to a clock pin of the tile: the
      - FF
    * - dac0_word to dac3_word
      - clock to output, late / early
-     - +5.9 to +7.0 / -3.5 to -2.2
-     - +3.3 to +3.9 / -2.2 to -1.5
+     - +6.8 to +8.1 / -3.3 to -2.1
+     - +4.2 to +4.9 / -2.3 to -1.6
    * - fb_state, fb_valid, start_strobe
      - setup / hold
-     - +2.2 / +3.3 to +3.4
-     - +1.5 / +1.5
+     - +1.8 to +1.9 / +3.8 to +4.0
+     - +1.3 / +2.3 to +2.4
    * - rst_n
      - setup / hold
-     - +1.2 / +0.5
-     - +0.8 / +0.3
+     - +1.1 / +0.6
+     - +0.7 / +0.4
    * - tile_ready
      - clock to output, late / early
-     - +3.9 / -2.3
-     - +2.2 / -1.5
+     - +4.4 / -2.6
+     - +3.3 / -1.7
    * - AHB inputs
      - setup / hold
-     - +1.1 to +9.2 / +2.2 to +8.2
-     - +0.8 to +7.0 / +1.1 to +3.8
+     - +1.0 to +13.1 / +2.5 to +10.8
+     - +0.8 to +11.4 / +1.0 to +5.1
    * - AHB outputs
      - clock to output, late / early
-     - +2.3 to +2.9 / -1.4 to 0.0
-     - +1.3 to +1.5 / -0.9 to 0.0
+     - +2.7 to +3.2 / -1.3 to 0.0
+     - +1.2 to +1.4 / -0.9 to 0.0
 
-Every difference makes the view more pessimistic than flat timing, by at most 9.2 ps. The view's clock-to-output arcs carry no on-chip variation while its setup and hold arcs do, and the comparison applies the functional constraints' 5% derates on the view's side, so the chip must derate the view's cell delays by 0.95 and 1.05 too. The flat arrivals of the forwarded clocks at their pins, from the clk_smp edge at the tile pin, are 439 to 512 ps (dac0_clk to dac3_clk) and 755 to 855 ps (fb_clk) at SS, and 251 to 289 ps and 447 to 505 ps at FF. The typical corner and the shift-mode arcs were not compared.
+Every difference makes the view more pessimistic than flat timing, by at most 13.1 ps. The view's clock-to-output arcs carry no on-chip variation while its setup and hold arcs do, and the comparison applies the functional constraints' 5% derates on the view's side, so the chip must derate the view's cell delays by 0.95 and 1.05 too. The flat arrivals of the forwarded clocks at their pins, from the clk_smp edge at the tile pin, are 452 to 524 ps (dac0_clk to dac3_clk) and 746 to 846 ps (fb_clk) at SS, and 261 to 307 ps and 443 to 502 ps at FF. The typical corner and the shift-mode arcs were not compared.

@@ -170,6 +170,11 @@ All on the R5 layouts and their final netlists.
     PASS VDD: channel 0.3039% (pass at its own limit) + tile 0.6483% (pass at its own limit) = 0.9522% (2.13 + 4.54 = 6.67 mV), limit 3%
     PASS VSS: channel 0.306% (pass at its own limit) + tile 0.5311% (pass at its own limit) = 0.8371% (2.14 + 3.72 = 5.86 mV), limit 3%
     PASS feedback latency (report): 16 clk_seq cycles from the feedback pins to the first affected DAC word, limit 18; worst over 1 run of the feedback test
+    liberty slow: 1320 port arcs compared, 0 failures: PASS
+    liberty fast: 1320 port arcs compared, 0 failures: PASS
+    PASS pins: 753 signal and 2 supply pins, names, layers and shapes, by layer M4 200, M5 553, M7 246
+
+``make handoff-check`` on the views of R5 finds the tile's Liberty nowhere optimistic against flat timing and at most 13.1 ps pessimistic (AHB setup at SS).
 
 Open after R5
 -------------

@@ -36,7 +36,7 @@ Gittern-AWG is the real-time waveform sequencer tile of a quantum-control arbitr
 | divider phase, four-state reset | all nine in phase; no control output unknown | pass on the final netlists, with a return from scan | own checks on R5 |
 | testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 in control; 90% | pass; channel 29 and 17, tile 29 and 18; 99.3% lines, 99.1% branches | F1, F3 |
 | equivalence of the final netlists to the RTL | proved | channel and tile proved, with scan_en at 0 (channel also scan_mode at 0) | equiv-LEVEL-final on R5 |
-| hand-off views of the tile | LEF equal to the GDS; Liberty within 20 ps of flat timing and at most 5 ps optimistic, SS and FF | LEF and GDS agree on the outline, the layers and 753 signal pins (channel 345); the Liberty is nowhere optimistic and at most 9.2 ps pessimistic (AHB setup, SS); dacN_clk and fb_clk have no arc in the view | own check handoff-check on R4 |
+| hand-off views of the tile | LEF equal to the GDS; Liberty within 20 ps of flat timing and at most 5 ps optimistic, SS and FF | LEF and GDS agree on the outline, the layers and 753 signal pins (channel 345); the Liberty is nowhere optimistic and at most 13.1 ps pessimistic (AHB setup, SS); dacN_clk and fb_clk have no arc in the view | own check handoff-check on R5 |
 
 ## What is closed and what is open
 
