@@ -176,6 +176,11 @@ All on the R5 layouts and their final netlists.
 
 ``make handoff-check`` on the views of R5 finds the tile's Liberty nowhere optimistic against flat timing and at most 13.1 ps pessimistic (AHB setup at SS).
 
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of commit 0f13817 with an empty build (57 minutes) rebuilt both levels to GDS with final netlists and SPEF byte for byte equal to R5's, ended ``SIGNOFF OPEN channel (not signed off): 28 passed; open: sdc`` and ``SIGNOFF OPEN tile (not signed off): 30 passed; open: levels``, the record checks included, and passed every own check with the figures above. ``signoff run --release`` was not run on it.
+
 Open after R5
 -------------
 

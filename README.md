@@ -4,7 +4,7 @@ Gittern-AWG is the real-time waveform sequencer tile of a quantum-control arbitr
 
 ![routed tile](runs/pictures/r5_tile_final.png)
 
-**Release 1.0** is commit b3cf3af (`runs/release_1_0.rst`). The design is **not signed off**. Both levels are laid out on the frozen outline and have run through the whole sign-off (runs R5 and F4). The channel's run ends OPEN on one item alone, a `tool:` row: a partition run cannot trace the divided clocks through the top's loop-back, so sign-off counts their measured source latency as help, and flat timing of the tile stands in. The tile's run ends OPEN on its levels check alone, which waits for the channel's PASS. Every other check of both runs passes, DRC, LVS, IR drop, power, gate-level simulation and equivalence among them, and so does every own check. The figures below come from runs R5 and F4, layouts from the flow of commit 0412e7e; `runs/r5_reset_chain.rst` records them, and `runs/r4_closure.rst` the run before. The RTL is frozen (`runs/rtl_freeze.rst`).
+**Release 1.0** is commit b3cf3af (`runs/release_1_0.rst`). The design is **not signed off**. Both levels are laid out on the frozen outline and have run through the whole sign-off (runs R5 and F4). The channel's run ends OPEN on one item alone, a `tool:` row: a partition run cannot trace the divided clocks through the top's loop-back, so sign-off counts their measured source latency as help, and flat timing of the tile stands in. The tile's run ends OPEN on its levels check alone, which waits for the channel's PASS. Every other check of both runs passes, DRC, LVS, IR drop, power, gate-level simulation and equivalence among them, and so does every own check. The figures below come from runs R5 and F4, layouts from the flow of commit 0412e7e; `make signoff` on a clean checkout of commit 0f13817 gave them again, with byte-identical final netlists and parasitics. `runs/r5_reset_chain.rst` records them, and `runs/r4_closure.rst` the run before. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
