@@ -159,8 +159,8 @@ All on the R5 layouts and their final netlists.
     SCAN CLOCKS PASS: 31786 scan flops reach scan_clk through 15 root muxes that select it
     XPROP PASS: 516 clk_smp and 76 hclk cycles checked, DAC words in 508 of them
     divider_phase: PASS with seeds 1 2 3
-    eqcheck channel: PASS
-    eqcheck tile: PASS
+    equivalence of the channel's final netlist: PASS
+    equivalence of the tile's final netlist: PASS
     PASS SLVT 7426 of 51186 standard cells, 14.5% (limit 32%)
     PASS SLVT 304 of 10197 standard cells, 3.0% (limit 32%)
     PASS final utilization: 62.59% (13867.9 um2 over a core of 91.584 x 241.92 um), 0 instances unplaced, 6_final.def, target 62 ± 1%
