@@ -54,6 +54,32 @@ channel_CTS_HOOKS = $(CTS_HOOKS) flow/clock_taps.tcl
 tile_CTS_HOOKS = $(CTS_HOOKS) flow/tile/clock_taps.tcl
 ROUTE_HOOKS = flow/post_grt.tcl flow/post_route.tcl
 ECO_HOOKS = tools/eco_route.tcl
+HOLD_HOOKS = tools/repair_hold.tcl flow/report_timing.tcl
+
+# Hold repair as sign-off times it: a session for each corner and mode, with the sign-off mode's constraints. The
+# slow corner's functional session comes first and also repairs setup (and on a routed database evens out the
+# trees); the others repair hold alone, so that the fast corner's buffers come last. The margins are the flow's
+# (HOLD_SLACK_MARGIN before routing, ECO_HOLD_MARGIN after it).
+# no end has a hold slack this far below zero, so global routing repairs no hold
+GRT_HOLD_SLACK_MARGIN = -100000
+REPAIR_SESSIONS = slow:func slow:shift fast:func fast:shift
+
+# repair_sessions: level, input database, output database, stage number, routed
+# Each session writes its own database and log (STAGE_hold_N_CORNER_MODE); the last one's is the output.
+define repair_sessions
+	set -e; input=$(2).odb; step=0; \
+	for session in $(REPAIR_SESSIONS); do \
+	  corner=$${session%%:*}; mode=$${session##*:}; step=$$((step + 1)); \
+	  stem=$(4)_hold_$${step}_$${corner}_$${mode}; output=$$stem.odb; \
+	  test "$$session" = "$(lastword $(REPAIR_SESSIONS))" && output=$(3).odb; \
+	  first=$$(test "$$session" = "$(firstword $(REPAIR_SESSIONS))" && echo 1 || echo 0); \
+	  rm -f $(call results,$(1))/$$output; \
+	  $(call orfs,$(1)) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/tools/repair_hold.tcl RUN_LOG_NAME_STEM=$$stem \
+	    REPAIR_INPUT=$$input REPAIR_OUTPUT=$$output REPAIR_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc \
+	    REPAIR_ROUTED=$(5) REPAIR_SETUP=$$first REPAIR_CLOCKS=$$((first * $(5))) run; \
+	  test -f $(call results,$(1))/$$output; input=$$output; \
+	done
+endef
 
 define layout_level
 $(1)_RESULTS = $(call results,$(1))
@@ -71,21 +97,35 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS)
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
 	$(call orfs,$(1)) do-place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_HOOKS)
-	$(call orfs,$(1)) do-cts
+# The tree stage repairs setup alone and saves 4_1_cts; hold is repaired after it by corner and mode.
+$$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_HOOKS)
+	$(call orfs,$(1)) do-4_1_cts
 
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/4_1_cts.odb $(HOLD_HOOKS) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	$$(call repair_sessions,$(1),4_1_cts,4_cts,4,0)
+
+# Global routing repairs setup and the design limits alone, and keeps the hold buffers: with both corners and free
+# scan control in its session, hold would be judged on paths that no mode has.
 $$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
-	$(call orfs,$(1)) do-route
+	$(call orfs,$(1)) HOLD_SLACK_MARGIN=$(GRT_HOLD_SLACK_MARGIN) SKIP_BUFFER_REMOVAL=1 do-route
 
-# hold repair on the routed database, with its own log, as the last routing stage
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb $(ECO_HOOKS)
+# hold repair on the routed database by corner and mode, then fill and the reports, each with its own log, as the
+# last routing stage
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb $(ECO_HOOKS) $(HOLD_HOOKS) \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	$$(call repair_sessions,$(1),5_2_route,5_hold,5,1)
+	rm -f $$@
 	$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/tools/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $$@
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$(call orfs,$(1)) do-finish
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(if $(filter tile,$(1)),$(call results,channel)/6_final.gds)
+# The merge reads the kit cells and vias from the kit or the DEF and again from the partition's GDS, and the
+# reader adds the second copy to the first, so the tile's GDS keeps one.
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(if $(filter tile,$(1)),$(call results,channel)/6_final.gds scripts/gds_unique_cells.py)
 	$(call orfs,$(1)) do-gds
+	$(if $(filter tile,$(1)),$(or $(PYTHON_EXE),python3) scripts/gds_unique_cells.py --gds $$($(1)_RESULTS)/6_1_merged.gds --out $$@)
 
 # laypnr writes a database that OpenROAD can't read, so the pictures and the
 # floorplan check read a DEF of each stage
