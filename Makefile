@@ -44,13 +44,22 @@ slack-%-place: $(BUILD)/%/place/3_place.def
 	python3 scripts/check_flow_slack.py --level $* --stage 3_place \
 	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/3_place_clock_slack.rpt
 
+# The tree stage and the routed database's last report give setup; each hold repair session (by corner and mode)
+# gives its own.
+flow_reports = $(BUILD)/$(1)/flow/reports/asap7/$(1)/base
+hold_sessions = $(addprefix $(1)_hold_,1_slow_func 2_slow_shift 3_fast_func 4_fast_shift)
+
 slack-%-cts: %-cts
-	python3 scripts/check_flow_slack.py --level $* --stage 4_cts \
-	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/4_cts_clock_slack.rpt
+	@failed=0; for stem in 4_cts $(call hold_sessions,4); do \
+	  python3 scripts/check_flow_slack.py --level $* --stage $$stem \
+	    --report $(call flow_reports,$*)/$${stem}_clock_slack.rpt || failed=1; \
+	done; test $$failed -eq 0
 
 slack-%-route: %-route
-	python3 scripts/check_flow_slack.py --level $* --stage 5_route \
-	  --report $(BUILD)/$*/flow/reports/asap7/$*/base/5_route_clock_slack.rpt
+	@failed=0; for stem in $(call hold_sessions,5) 5_route; do \
+	  python3 scripts/check_flow_slack.py --level $* --stage $$stem \
+	    --report $(call flow_reports,$*)/$${stem}_clock_slack.rpt || failed=1; \
+	done; test $$failed -eq 0
 
 # router DRC markers on the routed database after the last repair; the report must exist and be empty
 drc-%-route: %-route

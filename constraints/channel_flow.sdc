@@ -23,3 +23,12 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set shift_inputs [get_ports {rst_sync ld_req ld_write ld_addr[*] ld_wdata[*] fb_state[*] fb_valid fpt_valid fpt_data[*] start}]
 set_input_delay {*}$outside -max 5000 -add_delay $shift_inputs
 set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
+
+# scan inputs in the functional mode
+# Sign-off's functional mode holds scan_en at 0, so no scan input carries data on a functional clock, and its shift
+# mode times every scan input on scan_clk, as the flow does here. With scan control free, the functional clocks would
+# also be timed into the scan inputs, and repair would size or pad paths that no mode has.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  set_false_path -from [get_clocks {clk_smp clk_seq clk_dac}] -to $scan_inputs
+}

@@ -45,8 +45,10 @@ set_load 4 [all_outputs]
 # Once the tree is built, each gets the clock arrival at its _o port plus the stub as one source latency, early and
 # late alike, so that the crossings among the three clocks keep their real offset and port paths are charged no
 # window. The arrival is taken midway between early and late, as port budgets take the mean. Sign-off loads one
-# corner a session. The flow loads both and takes the slow one, where setup is judged, so at its fast corner the
-# divided clocks are timed later than they arrive, which repairs hold into them with margin.
+# corner a session, and so does every session of the flow that repairs hold, so that each corner's divided clocks
+# get that corner's arrival and hold into them is repaired to what they need. The hold margins of the flow's
+# repairs (12 ps before and after routing) cover the difference to sign-off's own extraction. The
+# flow's sessions with both corners repair setup alone and take the slow corner's arrival, where setup is judged.
 proc port_clock_arrival { port } {
   foreach options {{-scene slow} {}} {
     set arrival {}

@@ -29,3 +29,12 @@ set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
 set shift_outputs [get_ports {dac*_word[*] tile_ready hrdata[*] hreadyout hresp}]
 set_output_delay {*}$outside -max 4000 -add_delay $shift_outputs
 set_output_delay {*}$outside -min 0 -add_delay $shift_outputs
+
+# scan inputs in the functional mode
+# Sign-off's functional mode holds scan_en at 0, so no scan input carries data on a functional clock, and its shift
+# mode times every scan input on scan_clk, as the flow does here. With scan control free, the functional clocks would
+# also be timed into the scan inputs, and repair would size or pad paths that no mode has.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  set_false_path -from [get_clocks {clk_smp clk_seq clk_seq_ch* clk_dac_ch* hclk}] -to $scan_inputs
+}

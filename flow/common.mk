@@ -7,6 +7,9 @@ export PLATFORM = asap7
 # so that every copy at the tile keeps its pins on the tile's tracks.
 export CHANNEL_WIDTH = 91.584
 export CHANNEL_HEIGHT = 241.92
+# The rows stop one row short of the south and north edges: cells and the supply rails' vias of a row on the edge
+# reach up to 23 nm past it. Macros are placed from the die edges.
+export ROW_INSET = 0.27
 
 # libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -73,13 +76,14 @@ export CLOCK_RESET_LEAD = 150
 export CLOCK_TRIM_RANGE = 40
 export CLOCK_TRIM_CELLS = BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L \
   BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # routing
-# After detailed routing the trees are evened out and hold is repaired on extracted wires (ps). The hold margin
-# covers the difference to sign-off's own extraction.
+# After detailed routing the trees are evened out and hold is repaired on extracted wires (ps). The hold margins
+# before and after routing are equal, so that the routed repair only mends what the wires change. With 10 ps on
+# run R6, sign-off read the partition's worst hold at FF 2.5 ps lower than the flow.
 export ECO_MAX_SKEW = 40
-export ECO_HOLD_MARGIN = 15
+export ECO_HOLD_MARGIN = 12
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/post_route.tcl

@@ -1,9 +1,10 @@
-# worst setup slack per clock at the slow corner and hold at the fast one
+# worst slack per clock: by default setup at the slow corner and hold at the fast one, or the checks and corners
+# given as pairs (max slow, min fast, ...)
 # Paths are looked up clock by clock, since a path bounded by set_max_delay carries no endpoint clock.
-proc report_clock_slacks { stage } {
+proc report_clock_slacks { stage { checks {max slow min fast} } } {
   set report [open $::env(REPORTS_DIR)/${stage}_clock_slack.rpt w]
   puts $report "clock check corner worst_slack_ps"
-  foreach {check corner} {max slow min fast} {
+  foreach {check corner} $checks {
     set clocks {}
     foreach clock [all_clocks] {
       lappend clocks [get_full_name $clock]

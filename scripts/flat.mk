@@ -86,3 +86,25 @@ clock-report-fault:
 
 $(addsuffix -dev,flat-timing clock-report flat-timing-fault clock-report-fault):
 	$(flat_make) $(@:-dev=) $(FLAT_DEV)
+
+# a sample of the hold buffer chains at each level, with the hold slack through each and without its delay
+HOLD_CHAIN_SAMPLE ?= 12
+
+.PHONY: hold-chains
+hold-chains:
+	@failed=0; \
+	for run in $(FLAT_TIMING_RUNS); do $(flat_make) $(FLAT_BUILD)/hold_chains/$$run.txt || failed=1; done; \
+	test $$failed -eq 0
+
+$(FLAT_BUILD)/hold_chains/%.txt: scripts/hold_chains.tcl
+	mkdir -p $(@D)
+	FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_LIB_DIR=$(FLAT_LIB_DIR) FLAT_DEVELOPMENT=0 \
+	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) FLAT_CHANNEL_SPEF=$(subst {corner},$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL_SPEF)) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(subst {corner},$(word 2,$(subst -, ,$*)),$(FLAT_TILE_SPEF)) \
+	FLAT_RC_CORNER="$(FLAT_RC_CORNER)" FLAT_WORK=$(FLAT_BUILD)/parasitics/hold_chains_$* \
+	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_SDC=$(flat_sdc_$(word 1,$(subst -, ,$*))) \
+	HOLD_CHAIN_SAMPLE=$(HOLD_CHAIN_SAMPLE) HOLD_CHAIN_REPORT=$@.part \
+	$(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit scripts/hold_chains.tcl > $(@D)/$*.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|hold chains)' $(@D)/$*.log; \
+	test $$status -eq 0 && ! grep -q '^FAIL' $(@D)/$*.log && grep -q '^hold chains .*: written$$' $(@D)/$*.log
+	mv $@.part $@

@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = channel
 
 # outline
 export DIE_AREA = 0 0 $(CHANNEL_WIDTH) $(CHANNEL_HEIGHT)
-export CORE_AREA = 0 0 $(CHANNEL_WIDTH) $(CHANNEL_HEIGHT)
+export CORE_AREA = 0 $(ROW_INSET) $(CHANNEL_WIDTH) $(shell awk 'BEGIN { print $(CHANNEL_HEIGHT) - $(ROW_INSET) }')
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/channel/floorplan.tcl

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
-set core_top [ord::dbu_to_microns [$core yMax]]
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
 proc instances_of_master { block master_name } {
   set found [dict create]
@@ -56,7 +56,7 @@ set table [lindex $tables 0]
 set table_height [ord::dbu_to_microns [[$table getMaster] getHeight]]
 set table_width [ord::dbu_to_microns [[$table getMaster] getWidth]]
 place_macro -macro_name [$table getName] \
-  -location [list $core_left [expr { $core_top - $table_height }]] -orientation MY
+  -location [list $core_left [expr { $die_top - $table_height }]] -orientation MY
 
 # hold buffer room
 # Every macro input needs about 50 ps of hold at each corner. Soft blockages
@@ -70,5 +70,5 @@ set east_pins [expr { $east_column - $gap }]
 set table_pins [expr { $table_width + $gap }]
 create_blockage -soft -region [list $west_pins $bank_floor [expr { $west_pins + $strip }] $bank_top]
 create_blockage -soft -region [list [expr { $east_pins - $strip }] $bank_floor $east_pins $bank_top]
-create_blockage -soft -region [list $table_pins [expr { $core_top - $table_height }] \
-  [expr { $table_pins + $strip }] $core_top]
+create_blockage -soft -region [list $table_pins [expr { $die_top - $table_height }] \
+  [expr { $table_pins + $strip }] $die_top]

@@ -18,7 +18,7 @@ export WEST_COLUMN := $(shell awk 'BEGIN { rest = 4 * $(CHANNEL_WIDTH) + 3 * $(C
 export TILE_WIDTH := $(shell awk 'BEGIN { print $(WEST_COLUMN) + 4 * $(CHANNEL_WIDTH) + 3 * $(CHANNEL_GAP) }')
 export TILE_HEIGHT := $(shell awk 'BEGIN { print $(SOUTH_STRIP) + $(CHANNEL_HEIGHT) + $(NORTH_BAND) }')
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
-export CORE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA = 0 $(ROW_INSET) $(TILE_WIDTH) $(shell awk 'BEGIN { print $(TILE_HEIGHT) - $(ROW_INSET) }')
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/tile/floorplan.tcl
@@ -55,3 +55,9 @@ export CLOCK_DIVIDED_INSERTION = 765
 # the sequencer reset register on its leaf buffer, 115 ps ahead of it 100.5 ps with steps up to 59.9 ps).
 export CLOCK_ROUTE_ALLOWANCE = 20
 export CLOCK_RESET_LEAD = 120
+
+# hold margins (ps)
+# With 10 ps on run R6, sign-off read the top's worst hold at FF 10 ps lower than the flow, on the shift-mode path
+# from the hclk registers to the clk_seq registers, whose clocks come 80 ps apart.
+export HOLD_SLACK_MARGIN = 15
+export ECO_HOLD_MARGIN = 15

@@ -4,6 +4,7 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
+set die_bottom [ord::dbu_to_microns [[$block getDieArea] yMin]]
 
 proc instances_of_master { block master_name } {
   set found [dict create]
@@ -24,7 +25,7 @@ if { [llength $partitions] != 4 } {
 }
 set partition_width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
-set partition_bottom [expr { $core_bottom + $::env(SOUTH_STRIP) }]
+set partition_bottom [expr { $die_bottom + $::env(SOUTH_STRIP) }]
 set partition_top [expr { $partition_bottom + $partition_height }]
 set step [expr { $partition_width + $::env(CHANNEL_GAP) }]
 foreach inst $partitions index {0 1 2 3} {
