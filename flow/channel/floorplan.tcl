@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
-set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set core_top_dbu [$core yMax]
 
 proc instances_of_master { block master_name } {
   set found [dict create]
@@ -55,8 +55,12 @@ if { [llength $tables] != 1 } {
 set table [lindex $tables 0]
 set table_height [ord::dbu_to_microns [[$table getMaster] getHeight]]
 set table_width [ord::dbu_to_microns [[$table getMaster] getWidth]]
+
+# The table's top lies on the last whole M4 pitch inside the core, so that its pins stay on the M4 tracks.
+set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set table_top [ord::dbu_to_microns [expr { $core_top_dbu / $m4_pitch * $m4_pitch }]]
 place_macro -macro_name [$table getName] \
-  -location [list $core_left [expr { $die_top - $table_height }]] -orientation MY
+  -location [list $core_left [expr { $table_top - $table_height }]] -orientation MY
 
 # hold buffer room
 # Every macro input needs about 50 ps of hold at each corner. Soft blockages
@@ -70,5 +74,5 @@ set east_pins [expr { $east_column - $gap }]
 set table_pins [expr { $table_width + $gap }]
 create_blockage -soft -region [list $west_pins $bank_floor [expr { $west_pins + $strip }] $bank_top]
 create_blockage -soft -region [list [expr { $east_pins - $strip }] $bank_floor $east_pins $bank_top]
-create_blockage -soft -region [list $table_pins [expr { $die_top - $table_height }] \
-  [expr { $table_pins + $strip }] $die_top]
+create_blockage -soft -region [list $table_pins [expr { $table_top - $table_height }] \
+  [expr { $table_pins + $strip }] $table_top]
