@@ -236,3 +236,23 @@ Each run that decided something has a record beside this table. A run is named b
      - 0 (DRC deck)
      - 113,856
      - Reset chain and rst_n
+   * - R6
+     - channel, tile
+     - GDS, hold repair by corner and mode, margins of 10 ps
+     - channel 15.9, tile 58.6 (sign-off slack check)
+     - 0
+     - channel 7.5 (FF), tile 0.3 (shift, FF)
+     - not read
+     - not run
+     - 22,156 and 113,856
+     - Hold repair by corner and mode
+   * - R7, F6
+     - channel
+     - ``make signoff`` on a clean checkout of 51416e6, stopped after the channel's sign-off
+     - -6.2 (func, SS)
+     - -11.5 (2 endpoints)
+     - 8.5 (FF, both modes)
+     - not read
+     - 0 (DRC deck)
+     - 22,156
+     - Hold repair by corner and mode

@@ -4,7 +4,15 @@ Gittern-AWG is the real-time waveform sequencer tile of a quantum-control arbitr
 
 ![routed tile](runs/pictures/r5_tile_final.png)
 
-**Release 1.0** is commit b3cf3af (`runs/release_1_0.rst`). The design is **not signed off**. Both levels are laid out on the frozen outline and have run through the whole sign-off (runs R5 and F4). The channel's run ends OPEN on one item alone, a `tool:` row: a partition run cannot trace the divided clocks through the top's loop-back, so sign-off counts their measured source latency as help, and flat timing of the tile stands in. The tile's run ends OPEN on its levels check alone, which waits for the channel's PASS. Every other check of both runs passes, DRC, LVS, IR drop, power, gate-level simulation and equivalence among them, and so does every own check. The figures below come from runs R5 and F4, layouts from the flow of commit 0412e7e; `make signoff` on a clean checkout of commit 0f13817 gave them again, with byte-identical final netlists and parasitics. `runs/r5_reset_chain.rst` records them, and `runs/r4_closure.rst` the run before. The RTL is frozen (`runs/rtl_freeze.rst`).
+The design is **not signed off**. The figures in the table below come from runs R5 and F4, layouts from the flow of commit 0412e7e (`runs/r5_reset_chain.rst`). The flow at the head of the repository repairs hold one corner and one sign-off mode a session (`runs/r7_hold_sessions.rst`): it takes the channel's hold buffers from 5,706 to 3,911 and the top's from 4,522 to 743 (run R6), but `make signoff` on a clean checkout of commit 51416e6 (run R7) ends the channel's sign-off FAIL on setup at SS (-6.2 ps on two load-port endpoints), so the tile, the own checks and the release runs were not made on that flow. The RTL is frozen (`runs/rtl_freeze.rst`) and the testbench is locked.
+
+## Releases
+
+| release | commit | what changed | verdicts | run record |
+|---|---|---|---|---|
+| 1.0 | b3cf3af | both levels on the frozen outline, closure runs R4 and F3 | channel OPEN (sdc tool row), tile OPEN (levels); flat timing missed rst_n | `runs/release_1_0.rst` |
+| R5 state | 9c2495b (layouts from the flow of 0412e7e) | five-level reset chain, rst_n budget | channel OPEN (sdc tool row), tile OPEN (levels), every own check passing | `runs/r5_reset_chain.rst` |
+| 1.1 | not released | hold repair by corner and mode, rows inset from the die edge, one copy of each cell in the tile's GDS | channel FAIL (setup at SS, R7); tile not run | `runs/r7_hold_sessions.rst` |
 
 ## Targets and results
 
@@ -46,7 +54,7 @@ Open:
 
 - The channel's `sdc` check (`tool:` row in `signoff/pending`): sign-off counts the divided clocks' measured source latency as help. It was tried again with sign-off 1.6d, and with the divided clocks generated from the `_o` ports, which the timer cannot trace to the `_i` ports. Flat timing of the tile in both modes at SS and FF stands in, and passes for every path of the loop.
 - The tile's `levels` check, which waits for the channel's PASS and so stays open for the reason above alone.
-- Hold buffers: the top holds 4,597 of its 10,197 cells and the channel 5,706. The R4 analysis found most of the top's on paths that sign-off finds at least 50 ps from a hold miss at FF, because the flow repairs both corners in one session, where a divided clock takes the slow corner's latency up to its divider at the fast one too. They cost area, not timing, and the repair has no option to work on one corner alone.
+- Hold buffers: the R5 layouts hold 4,522 in the top's 10,120 cells and 5,706 in the channel (the earlier count of 4,597 of 10,197 and the SLVT share of 3.0% at the top were read from an earlier layout of R5; the final one gives 276 of 10,120, 2.7%). The flow at the head repairs hold by corner and mode and removes most of them, but its channel misses setup at SS by 6.2 ps after the fast corner's hold sessions (R7), which stays open.
 - The flow's estimate at the tree stage comes out 12 to 40 ps later than the routed tile, which the tile's targets carry as a fixed allowance (CLOCK_ROUTE_ALLOWANCE).
 
 Known weaknesses:
