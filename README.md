@@ -68,7 +68,7 @@ Known weaknesses:
 - Seven mutants survive that the bench cannot see at the ports, each with its reason in `runs/b2_bench_hardening.rst`.
 - The abstracts block every layer over the block but for windows of 0.15 um round each signal pin (scripts/abstract_pin_windows.py) and, in the tile's, the M7 stripes kept free for the chip. The windows were checked by the router's pin access and by the tile's DRC and LVS.
 - The tile's Liberty carries no on-chip variation on its clock-to-output arcs, while its setup and hold arcs do; the hand-off check applies sign-off's 5% derates on the view's side. The chip must derate the view's cell delays the same way, or those arcs are about 50 ps optimistic at SS.
-- The tile's GDS holds most of the channel's kit cells twice, once from the kit and once from the channel's GDS, with identical geometry, and shapes of the abstract and the GDS reach 23 nm past the die edge. The handed-off constraints source sign-off's own helper (/opt/signoff/sdc.tcl). The DEF and GDS bytes differ between two builds from one source, while the databases, netlists, views and SPEF are identical. The hand-off check compares neither the typical corner nor the shift-mode arcs.
+- In the R5 layouts the tile's GDS holds most of the channel's kit cells twice, once from the kit and once from the channel's GDS, with identical geometry, and shapes of the abstract and the GDS reach 23 nm past the die edge, from the cells and rail vias of the rows on the south and north edges. The flow at the head stops the rows one row short of those edges and keeps one copy of each cell in the tile's GDS; neither has been through the hand-off check yet. The handed-off constraints source sign-off's own helper (/opt/signoff/sdc.tcl). The DEF and GDS bytes differ between two builds from one source, while the databases, netlists, views and SPEF are identical. The hand-off check compares neither the typical corner nor the shift-mode arcs.
 
 ## Use
 
