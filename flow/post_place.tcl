@@ -1,2 +1,3 @@
 source $::env(HOOK_DIR)/report_timing.tcl
-report_clock_slacks 3_place
+# setup alone: hold is repaired and judged after the tree
+report_clock_slacks 3_place {max slow}
