@@ -72,6 +72,11 @@ R7 sign-off of the channel
 
 The two endpoints are the load port ld_req into the load address registers. The fast corner's sessions pad the input paths for hold (minimum input delay 0), and no session after them repairs setup at SS; the flow's last report reads -11.6 ps on clk_seq. The sessions' order, or a last setup session at SS that keeps hold, is the next step. ``make signoff`` stopped there, so the tile, the own checks, the hand-off and ``signoff run --release`` were not run on R7.
 
+The top with 15 ps margins
+--------------------------
+
+The landing checks on a clean checkout of 0e02f50 laid the top out with the margins of 15 ps. The flow's last report, with both corners and the flow's constraints, reads -108.6 ps of hclk setup at SS, where R6 (10 ps) read +32.2 ps. Sign-off was not run on that layout. The item is listed in ``signoff/pending``.
+
 What was not done
 -----------------
 

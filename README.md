@@ -54,7 +54,7 @@ Open:
 
 - The channel's `sdc` check (`tool:` row in `signoff/pending`): sign-off counts the divided clocks' measured source latency as help. It was tried again with sign-off 1.6d, and with the divided clocks generated from the `_o` ports, which the timer cannot trace to the `_i` ports. Flat timing of the tile in both modes at SS and FF stands in, and passes for every path of the loop.
 - The tile's `levels` check, which waits for the channel's PASS and so stays open for the reason above alone.
-- Hold buffers: the R5 layouts hold 4,522 in the top's 10,120 cells and 5,706 in the channel (the earlier count of 4,597 of 10,197 and the SLVT share of 3.0% at the top were read from an earlier layout of R5; the final one gives 276 of 10,120, 2.7%). The flow at the head repairs hold by corner and mode and removes most of them, but its channel misses setup at SS by 6.2 ps after the fast corner's hold sessions (R7), which stays open.
+- Hold buffers: the R5 layouts hold 4,522 in the top's 10,120 cells and 5,706 in the channel (the earlier count of 4,597 of 10,197 and the SLVT share of 3.0% at the top were read from an earlier layout of R5; the final one gives 276 of 10,120, 2.7%). The flow at the head repairs hold by corner and mode and removes most of them, but its channel misses setup at SS by 6.2 ps after the fast corner's hold sessions (R7), and the top's last flow report on a clean checkout of 0e02f50, with 15 ps hold margins, reads -108.6 ps of hclk setup at SS, not yet checked by sign-off. Both stay open (`signoff/pending`).
 - The flow's estimate at the tree stage comes out 12 to 40 ps later than the routed tile, which the tile's targets carry as a fixed allowance (CLOCK_ROUTE_ALLOWANCE).
 
 Known weaknesses:
