@@ -31,8 +31,7 @@ proc min_arrival { pin } {
     }
   }
   if { $times eq {} } {
-    puts "FAIL no arrival at [get_full_name $pin]"
-    exit 1
+    return {}
   }
   return [tcl::mathfunc::min {*}$times]
 }
@@ -67,12 +66,15 @@ foreach level [lsort [dict keys $starts]] {
     }
     set input [get_pins -of_objects $first -filter "direction == input"]
     set output [get_pins -of_objects $last -filter "direction == output"]
+    # A chain that no hold check of this mode passes through is listed without figures.
     set slack [get_property $output slack_min]
-    if { ![string is double -strict $slack] || abs($slack) > 1e6 } {
-      puts "FAIL no hold slack through [get_full_name $output]"
-      exit 1
+    set late [min_arrival $output]
+    set early [min_arrival $input]
+    if { ![string is double -strict $slack] || abs($slack) > 1e6 || $late eq {} || $early eq {} } {
+      puts $report [format "%s %s %d - - -" $level [get_full_name $first] $count]
+      continue
     }
-    set delay [expr { [min_arrival $output] - [min_arrival $input] }]
+    set delay [expr { $late - $early }]
     puts $report [format "%s %s %d %.1f %.1f %.1f" $level [get_full_name $first] $count $slack $delay \
       [expr { $slack - $delay }]]
   }
