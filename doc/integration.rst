@@ -540,13 +540,15 @@ Hand-off views
      - the extracted parasitics of each level
      - one file a corner, the same extraction, since the kit has one set of RC rules
    * - SDC
-     - the constraints of each level
-     - func, shift
+     - the constraints of each level and mode, which load no other file, with each port budget's reference register named for the corner
+     - func and shift, each at SS, TT and FF
    * - clock report and clock scripts
      - the per-domain clock report of the flat tile and the scripts that build the clock structure
      - SS, TT, FF
 
-``make handoff-check`` checks the views once by a run, and ``make handoff-check-fault`` shows it failing on a LEF with one pin moved, a LEF with an unparsed line and a Liberty with one DAC bit's late arcs 40 ps faster. On the views of R4 the tile's LEF agrees with its GDS in outline, layers and all 753 signal pins (the channel's in all 345), and the tile's GDS holds the channel four times with the geometry of the channel's own GDS.
+``make handoff-check`` checks the views once by a run, and ``make handoff-check-fault`` shows it failing on a LEF with one pin moved, a LEF with an unparsed line, a LEF with one pin 23 nm past the edge, a GDS with one cell read twice and a Liberty with one DAC bit's late arcs 40 ps faster. The check also requires every LEF shape and every GDS shape, flattened, to lie inside the die, and every cell of the GDS to be defined once. On the views of R4 the tile's LEF agrees with its GDS in outline, layers and all 753 signal pins (the channel's in all 345), and the tile's GDS holds the channel four times with the geometry of the channel's own GDS.
+
+The views of R5 do not pass the outline and cell checks. At both levels the bottom and top rows of standard cells lie on the die edge, so the kit cells of those rows reach up to 22 nm past it (gate cut, M1 rails, V0), and the power grid's VSS rails on the edge are joined to the M5 straps by via stacks that reach 23 nm past it on M5 (17 nm on M3, 12 nm on M4). The abstract's obstructions cover the block's bounding box and therefore reach 23 nm past the south and north edges too. The pins lie inside the outline. The tile's GDS also holds 258 of the channel's cells twice, kit cells and vias, because the merge reads them from the kit or the tile's own DEF and again from the channel's GDS. Their two copies are identical, and removing the second copy leaves the flattened layout unchanged on every layer (KLayout XOR on the R5 tile). A chip that abuts the tile must allow for the 23 nm until the rows are moved off the die edge.
 
 The tile's Liberty relates every functional port to a clock pin of the tile: the DAC words, tile_ready, the feedback, start_strobe and rst_n to clk_smp, the AHB ports to hclk, and the scan ports to scan_clk. The divided clocks are generated inside the tile, so each arc of a clk_seq or clk_dac register is written against the clk_smp pin with the divider and the divided tree folded in, which is why the feedback setup is negative. The view cannot tell which clk_smp edges are clk_seq or clk_dac edges, and it has no arc for dac0_clk to dac3_clk and fb_clk. A timer that reads the view alone therefore launches and captures these ports on every clk_smp edge, which is pessimistic for every multi-cycle transfer. The chip times the DAC words against the PHY's own clk_dac and the feedback against the readout tile's own clk_seq, both built to the same insertion targets, as section Forwarded clocks describes.
 
@@ -556,30 +558,43 @@ The tile's Liberty relates every functional port to a clock pin of the tile: the
    * - ports
      - arc
      - SS
+     - TT
      - FF
    * - dac0_word to dac3_word
      - clock to output, late / early
      - +6.8 to +8.1 / -3.3 to -2.1
+     - +5.1 to +6.0 / -2.5 to -1.5
      - +4.2 to +4.9 / -2.3 to -1.6
    * - fb_state, fb_valid, start_strobe
      - setup / hold
      - +1.8 to +1.9 / +3.8 to +4.0
+     - +1.3 to +1.4 / +2.9
      - +1.3 / +2.3 to +2.4
    * - rst_n
      - setup / hold
      - +1.1 / +0.6
+     - +0.8 / +0.5
      - +0.7 / +0.4
    * - tile_ready
      - clock to output, late / early
      - +4.4 / -2.6
+     - +4.0 / -1.9
      - +3.3 / -1.7
    * - AHB inputs
      - setup / hold
      - +1.0 to +13.1 / +2.5 to +10.8
+     - +0.8 to +11.6 / +1.7 to +7.4
      - +0.8 to +11.4 / +1.0 to +5.1
    * - AHB outputs
      - clock to output, late / early
      - +2.7 to +3.2 / -1.3 to 0.0
+     - +1.9 to +2.1 / -0.9 to 0.0
      - +1.2 to +1.4 / -0.9 to 0.0
 
-Every difference makes the view more pessimistic than flat timing, by at most 13.1 ps. The view's clock-to-output arcs carry no on-chip variation while its setup and hold arcs do, and the comparison applies the functional constraints' 5% derates on the view's side, so the chip must derate the view's cell delays by 0.95 and 1.05 too. The flat arrivals of the forwarded clocks at their pins, from the clk_smp edge at the tile pin, are 452 to 524 ps (dac0_clk to dac3_clk) and 746 to 846 ps (fb_clk) at SS, and 261 to 307 ps and 443 to 502 ps at FF. The typical corner and the shift-mode arcs were not compared.
+Every difference makes the view more pessimistic than flat timing, by at most 13.1 ps.
+
+Every arc of both levels' Liberty carries the constraints' 5% on-chip variation, early and late. Setup and hold arcs are derived from paths with the derates applied, and every delay arc (clock to output, combinational and clock insertion) has its late tables multiplied by 1.05 and its early tables by 0.95. The chip must therefore apply no derate to the tile's or the channel's cell delays (set_timing_derate 1.0 on the cell), and derates only its own cells and wires. The view writer takes the derates into the check arcs alone, so the hand-off rule scales the delay arcs after writing. On R5 at SS the late clock-to-output arc of dac0_word[0] is 953.2 ps as written and 1000.9 ps in the handed-off view, against 946.7 ps and 994.0 ps in flat timing without and with the derates, while the feedback setup arc is the same in both (flat -377.4 ps without and -324.4 ps with the derates, view -322.6 ps). The handed-off tile SDC leaves the channel's view underated for the same reason, and the flow's own partition views, which the tile's layout reads, carry the variation in their check arcs alone, as before.
+
+Each handed-off SDC is written from the project's SDC at one corner, on the routed netlist and parasitics of its level, the tile with the flow's channel view. Where the project's SDC counts a port budget from the mean clock arrival, the hand-off SDC names the register that sign-off's helper finds nearest that mean at the corner, and it names the clocks that the helper propagates. It loads no other file. The check reads each one alone on the handed-off netlist, parasitics and channel view, and requires every port's input and output delays (value, clock and reference pin) to equal those of the project's SDC, and every port's worst setup and hold slack to agree within 1 ps. Its bad cases are the tile's functional SDC at SS with the feedback's 667 ps budget raised by 20 ps, and the same SDC with a line that sources sign-off's helper. The channel's SDC still measures its divided clocks' source latency in the session (clock_tree_built is set at its top), with OpenSTA's report_arrival. The flat arrivals of the forwarded clocks at their pins, from the clk_smp edge at the tile pin, are 452 to 524 ps (dac0_clk to dac3_clk) and 746 to 846 ps (fb_clk) at SS, and 261 to 307 ps and 443 to 502 ps at FF. The comparison runs at SS, TT and FF.
+
+There is no shift-mode Liberty. Every view is written from the constraints of the flow's final stage, which time scan_clk beside the functional clocks with scan_mode and scan_en free, so each view holds scan_clk arcs for the chain ports and for the functional ports. These arcs were not compared with flat timing in the shift mode. The chip times the shift mode from the handed-off shift SDC on the netlist and parasitics, which the SDC check covers.

@@ -5,12 +5,14 @@ Compared: the outline with the die-area shape, every pin's name, layer and recta
 labels, and the layers that the LEF names with the layers that the GDS uses. With --partition, the GDS must hold
 the named cell the given number of times, with the same shapes on every layer as the partition's own GDS. Every
 line that the LEF reader does not know fails the check.
+Every LEF shape and every flattened GDS shape must lie inside the die, and every cell must be defined once.
 """
 
 import argparse
+import hashlib
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import klayout.db as db
 
@@ -151,6 +153,10 @@ def box_nm(box, dbu):
     return tuple(round(value * dbu * 1000) for value in (box.left, box.bottom, box.right, box.top))
 
 
+def beyond(inner, outer):
+    return max(outer[0] - inner[0], outer[1] - inner[1], inner[2] - outer[2], inner[3] - outer[3])
+
+
 def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
@@ -202,9 +208,46 @@ def main():
             check.fail(f"die area: GDS {found} nm, LEF {expected} nm")
         else:
             print(f"PASS die {width / 1000:.3f} x {height / 1000:.3f} um in both")
-    extent = box_nm(top.bbox(), dbu)
-    if extent != (-x0, -y0, width - x0, height - y0):
-        check.info(f"GDS shapes reach {extent} nm, the die is (0, 0, {width}, {height}) nm")
+
+    # shapes inside the outline
+    outline = (-x0, -y0, width - x0, height - y0)
+    before = check.failures
+    for pin in pins.values():
+        for layer, rect in pin["rects"]:
+            if beyond(rect, outline) > 0:
+                check.fail(f"LEF pin {pin['name']}: {layer} {rect} nm lies {beyond(rect, outline)} nm past the outline")
+    for layer, rects in sorted(obstructions.items()):
+        found = [(beyond(rect, outline), rect) for rect in rects if beyond(rect, outline) > 0]
+        if found:
+            over, rect = max(found)
+            check.fail(f"LEF {layer}: {len(found)} obstructions past the outline, up to {over} nm, such as {rect} nm")
+    names = {number: name for name, number in numbers.items()}
+    die_box = db.Box(*(round(value / 1000 / dbu) for value in outline))
+    reach = top.bbox().enlarged(1, 1) + die_box.enlarged(1, 1)
+    sides = [db.Box(reach.left, reach.bottom, die_box.left - 1, reach.top),
+             db.Box(die_box.right + 1, reach.bottom, reach.right, reach.top),
+             db.Box(reach.left, reach.bottom, reach.right, die_box.bottom - 1),
+             db.Box(reach.left, die_box.top + 1, reach.right, reach.top)]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        extent = top.bbox(index)
+        if extent.empty() or die_box.contains(extent.p1) and die_box.contains(extent.p2):
+            continue
+        found = {}
+        for side in sides:
+            shape = top.begin_shapes_rec_touching(index, side)
+            while not shape.at_end():
+                box = shape.shape().bbox().transformed(shape.trans())
+                found[(shape.cell().name, str(box))] = (beyond(box_nm(box, dbu), outline), shape.cell().name,
+                                                        box_nm(box, dbu))
+                shape.next()
+        cells = sorted({cell for _, cell, _ in found.values()})
+        over, cell, box = max(found.values())
+        layer = names.get((info.layer, info.datatype), f"{info.layer}/{info.datatype}")
+        check.fail(f"GDS {layer}: {len(found)} shapes past the die, up to {over} nm, in {len(cells)} cells "
+                   f"({' '.join(cells[:4])}{' ...' if len(cells) > 4 else ''}), such as {box} nm in {cell}")
+    if check.failures == before:
+        print(f"PASS outline: every LEF shape and every GDS shape, flattened, inside the die")
 
     # pins
     before = check.failures
@@ -384,6 +427,41 @@ def main():
         if doubled:
             check.info(f"partition {name}: {doubled_cells} of {own.cells()} cells hold {doubled} shapes twice, "
                        "each on top of its copy; the merge read these cells from the kit and from the partition")
+
+    # one definition of every cell
+    # A cell read twice by a merge keeps its name and holds its whole content twice, each shape on top of its copy.
+    # The kit's own cells hold a few such shapes, so only a cell whose every shape and instance lies twice fails. A
+    # renamed second copy keeps its content under a new name.
+    before = check.failures
+    base_names = defaultdict(list)
+    fingerprints = defaultdict(list)
+    for cell in layout.each_cell():
+        base_names[re.sub(r"\$\d+$", "", cell.name)].append(cell.name)
+        content = hashlib.sha256()
+        counts = Counter()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            keys = Counter(shape.to_s() for shape in cell.shapes(index).each())
+            counts.update(keys.values())
+            if keys:
+                content.update(repr(((info.layer, info.datatype), sorted(keys.elements()))).encode())
+        instances = Counter((layout.cell(item.cell_index).name, str(item.cell_inst)) for item in cell.each_inst())
+        counts.update(instances.values())
+        content.update(repr(sorted(instances.elements())).encode())
+        if counts and all(count % 2 == 0 for count in counts):
+            total = sum(count * times for count, times in counts.items())
+            check.fail(f"cell {cell.name}: defined twice, each of its {total // 2} shapes and instances "
+                       "on top of its copy")
+        if not cell.is_empty():
+            fingerprints[content.hexdigest()].append(cell.name)
+    for base, found in sorted(base_names.items()):
+        if len(found) > 1:
+            check.fail(f"cell {base}: defined {len(found)} times, as {' '.join(sorted(found))}")
+    for found in fingerprints.values():
+        if len(found) > 1:
+            check.fail(f"cells {' '.join(sorted(found))}: identical content under {len(found)} names")
+    if check.failures == before:
+        print(f"PASS cells: {layout.cells()} cells, each defined once")
 
     verdict = "PASS" if check.failures == 0 else f"FAIL ({check.failures} items)"
     print(f"layout {macro['name']}: LEF against GDS: {verdict}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bad cases for the hand-off checks: a LEF with one pin moved, and a Liberty with one arc made faster."""
+"""Bad cases for the hand-off checks: a LEF with one pin moved, a GDS with one cell read twice, and a Liberty with
+one arc made faster."""
 
 import argparse
 import re
@@ -14,14 +15,32 @@ def move_pin(args):
 
     def shift(rect):
         x1, y1, x2, y2 = (float(value) for value in rect.groups()[1:])
-        return f"{rect.group(1)}RECT  {x1 + args.dx:.3f} {y1:.3f} {x2 + args.dx:.3f} {y2:.3f} ;"
+        return f"{rect.group(1)}RECT  {x1 + args.dx:.3f} {y1 + args.dy:.3f} {x2 + args.dx:.3f} {y2 + args.dy:.3f} ;"
 
     block, count = re.subn(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", shift, match.group(0), flags=re.M)
     if count == 0:
         sys.exit(f"{args.lef}: pin {args.pin} has no RECT")
     with open(args.out, "w") as handle:
         handle.write(text[:match.start()] + block + text[match.end():])
-    print(f"{args.out}: pin {args.pin} moved by {args.dx} um, {count} shapes")
+    print(f"{args.out}: pin {args.pin} moved by ({args.dx}, {args.dy}) um, {count} shapes")
+
+
+def double_cell(args):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    cell = layout.cell(args.cell)
+    if cell is None or cell.is_empty():
+        sys.exit(f"{args.gds}: no cell {args.cell} with content")
+    count = 0
+    for index in layout.layer_indexes():
+        shapes = db.Shapes()
+        shapes.insert(cell.shapes(index))
+        cell.shapes(index).insert(shapes)
+        count += shapes.size()
+    layout.write(args.out)
+    print(f"{args.out}: cell {args.cell} holds its {count} shapes twice")
 
 
 def block_end(text, start):
@@ -73,15 +92,20 @@ def main():
     pin.add_argument("--lef", required=True)
     pin.add_argument("--out", required=True)
     pin.add_argument("--pin", required=True)
-    pin.add_argument("--dx", type=float, required=True)
+    pin.add_argument("--dx", type=float, default=0.0)
+    pin.add_argument("--dy", type=float, default=0.0)
     arc = commands.add_parser("shift-arc")
     arc.add_argument("--liberty", required=True)
     arc.add_argument("--out", required=True)
     arc.add_argument("--pin", required=True)
     arc.add_argument("--related", required=True)
     arc.add_argument("--ps", type=float, required=True)
+    cell = commands.add_parser("double-cell")
+    cell.add_argument("--gds", required=True)
+    cell.add_argument("--out", required=True)
+    cell.add_argument("--cell", required=True)
     args = parser.parse_args()
-    move_pin(args) if args.command == "move-pin" else shift_arc(args)
+    {"move-pin": move_pin, "shift-arc": shift_arc, "double-cell": double_cell}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -36,10 +36,7 @@ if { $side == "flat" } {
   set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
   set_load 10 [all_outputs]
 
-  # The view's delay arcs are written without on-chip variation and its check arcs with it, so a chip that derates
-  # cell delays as the tile's constraints do times the view as below.
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -late 1.05 -cell_delay
+  # Every arc of the view carries the on-chip variation, so the view takes no derate.
 } else {
   puts "FAIL HANDOFF_SIDE must be flat or view, not $side"
   exit 1

@@ -67,8 +67,8 @@ Known weaknesses:
 - In the tile's shift mode, each partition's divided-clock input gets a copy of scan_clk that is logically exclusive with scan_clk. The exclusion rests on the scan flush of the final netlists, which checks every root mux in zero delay with scan_mode held at 1 and traces every scan flop's clock to scan_clk, not on a formal proof. Neither looks at glitches, or at scan_mode changing.
 - Seven mutants survive that the bench cannot see at the ports, each with its reason in `runs/b2_bench_hardening.rst`.
 - The abstracts block every layer over the block but for windows of 0.15 um round each signal pin (scripts/abstract_pin_windows.py) and, in the tile's, the M7 stripes kept free for the chip. The windows were checked by the router's pin access and by the tile's DRC and LVS.
-- The tile's Liberty carries no on-chip variation on its clock-to-output arcs, while its setup and hold arcs do; the hand-off check applies sign-off's 5% derates on the view's side. The chip must derate the view's cell delays the same way, or those arcs are about 50 ps optimistic at SS.
-- In the R5 layouts the tile's GDS holds most of the channel's kit cells twice, once from the kit and once from the channel's GDS, with identical geometry, and shapes of the abstract and the GDS reach 23 nm past the die edge, from the cells and rail vias of the rows on the south and north edges. The flow at the head stops the rows one row short of those edges and keeps one copy of each cell in the tile's GDS; neither has been through the hand-off check yet. The handed-off constraints source sign-off's own helper (/opt/signoff/sdc.tcl). The DEF and GDS bytes differ between two builds from one source, while the databases, netlists, views and SPEF are identical. The hand-off check compares neither the typical corner nor the shift-mode arcs.
+- The hand-off views are written so that every Liberty arc carries the 5% on-chip variation, early and late (the clock-to-output arcs are scaled after writing), and the chip applies no derate to them (integration notes). The hand-off SDC of each mode and corner names its port budgets' reference pins and sources no file; the divided clocks' source latency in the channel's SDC is still measured when it is loaded. The hand-off check compares the Liberty with flat timing at SS, TT and FF; there is no shift-mode view. These changes were checked on the R5 hand-off set only, not on a layout of the flow at the head.
+- In the R5 layouts the tile's GDS holds most of the channel's kit cells twice, once from the kit and once from the channel's GDS, with identical geometry, and shapes of the abstract and the GDS reach 23 nm past the die edge, from the cells and rail vias of the rows on the south and north edges. The flow at the head stops the rows one row short of those edges and keeps one copy of each cell in the tile's GDS; neither has been through the hand-off check yet. The hand-off check now fails on shapes past the outline and on cells defined twice, and so fails on the R5 views. The DEF and GDS bytes differ between two builds from one source, while the databases, netlists, views and SPEF are identical.
 
 ## Use
 
