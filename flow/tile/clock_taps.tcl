@@ -228,6 +228,30 @@ $branch_input connect [[lindex [dict get $levels $best_level] 0] getNet]
 estimate_parasitics -placement
 utl::info FLW 992 [format "rst_n port register below chain level %s at %.1f ps, register mean %.1f ps" $best_level \
   [slow_arrival $clock_pin clk_smp] $register_mean]
+# The levels lie a chain step apart, so the nearest can still leave the register most of the window early: one
+# at 29 ps before the mean at this stage came out 34.6 ps before it after routing, where sign-off allows 33.3
+# (run R8). A tap cell ahead of the branch's root cell moves it one tap delay later, and stays only if that
+# brings the register nearer the mean.
+set arrival [slow_arrival $clock_pin clk_smp]
+if { $arrival < $register_mean } {
+  set level_net [$branch_input getNet]
+  set trim_net [buffer_loads $level_net [list $branch_input] $tap_cell clk_gen_rst_n_trim $center]
+  set trimmed [slow_arrival $clock_pin clk_smp]
+  if { abs($trimmed - $register_mean) < abs($arrival - $register_mean) } {
+    utl::info FLW 970 [format "rst_n port register behind a tap cell at %.1f ps, was %.1f" $trimmed $arrival]
+  } else {
+    set trim [$block findInst clk_gen_rst_n_trim]
+    set ::clock_cells [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $::clock_cells $trim] \
+      $trim_net]
+    $branch_input disconnect
+    $branch_input connect $level_net
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $trim_net
+    estimate_parasitics -placement
+    utl::info FLW 970 [format "rst_n port register kept at %.1f ps; behind a tap cell it would be at %.1f" \
+      [slow_arrival $clock_pin clk_smp] $trimmed]
+  }
+}
 
 # The repairs leave the register's input alone, from the port on. Its 60 ps minimum budget covers hold at FF
 # (+28 ps without delay cells), and a hold buffer there costs setup against the tile-wide mean, which flat timing
