@@ -42,6 +42,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.008, 0.150]
 
+# copies of scan_clk at the sequencer and DAC root muxes in shift, against whose registers the functional ports
+# are timed in that mode: the shift clock's period and uncertainty
+[[timing.clock]]
+name = ["scan_seq", "scan_dac"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.150]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

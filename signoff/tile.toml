@@ -53,6 +53,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
 
+# copies of scan_clk at the sequencer and hclk root muxes in shift, against whose registers the functional ports
+# are timed in that mode: the shift clock's period and uncertainty
+[[timing.clock]]
+name = ["scan_seq", "scan_hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.150]
+
 # ports that the specification leaves to the design
 [[timing.port]]
 name = ["rst_n"]
@@ -79,9 +87,15 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+# rst_n in shift keeps its functional minimum, for the functional mode's reason
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.060, 4.0]
+
 # functional ports in shift, 4 ns each way, since hresetn reaches hresp through logic alone
 [[timing.port]]
-name = ["rst_n", "fb_state*", "fb_valid", "start_strobe", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hready", "hwdata*"]
+name = ["fb_state*", "fb_valid", "start_strobe", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hready", "hwdata*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
