@@ -11,6 +11,7 @@
 #   REPAIR_SETUP   1 to repair setup too (the slow corner's functional session)
 #   REPAIR_CLOCKS  1 to even out the routed trees first (the slow corner's functional session)
 #   hold slack aimed for: HOLD_SLACK_MARGIN before routing, ECO_HOLD_MARGIN after it (ps)
+#   ROUTED_HOLD_GUARD  optional constraints added in the routed sessions at the fast corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if { [llength $::env(CORNERS)] != 1 } {
@@ -27,6 +28,12 @@ source $::env(HOOK_DIR)/report_timing.tcl
 set margin [expr { $::env(REPAIR_ROUTED) ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN) }]
 set corner $::env(CORNERS)
 set mode [file rootname [file tail $::env(REPAIR_SDC)]]
+# A level may give the routed sessions at the fast corner a guard (ROUTED_HOLD_GUARD, a file of constraints read
+# after the mode's) where sign-off's extraction reads one tree later than the flow's.
+if { $::env(REPAIR_ROUTED) && $corner eq "fast" && [info exists ::env(ROUTED_HOLD_GUARD)]
+     && $::env(ROUTED_HOLD_GUARD) ne "" } {
+  source $::env(ROUTED_HOLD_GUARD)
+}
 set hold_cells_before [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]]
 
 proc worst_slacks { label } {
