@@ -58,8 +58,8 @@ export CLOCK_RESET_LEAD = 120
 
 # hold margins (ps)
 # With 10 ps on run R6, sign-off read the top's worst hold at FF 10 ps lower than the flow, on the shift-mode path
-# from the hclk registers to the clk_seq registers, whose clocks come 80 ps apart. With 15 ps on run R8, it read
-# up to 16.7 ps lower at FF (-1.7 ps from a partition's ld_rdata pin, -1.2 ps from scan_in[35]), so the routed
-# sessions aim 7 ps further.
+# from the hclk registers to the clk_seq registers, whose clocks come 80 ps apart. The paths into the sequencer
+# tree from the other trees get a guard of their own in the routed sessions at FF (hold_guard.tcl).
 export HOLD_SLACK_MARGIN = 15
-export ECO_HOLD_MARGIN = 22
+export ECO_HOLD_MARGIN = 15
+export ROUTED_HOLD_GUARD = $(HOOK_DIR)/tile/hold_guard.tcl
