@@ -175,6 +175,14 @@ set smp_mean [lindex [domain_means slow clk_smp] 1]
 set divided_mean [lindex [domain_means slow clk_seq] 1]
 set top_level [expr { max($smp_mean - $::env(CLOCK_PORT_LEAD), $divided_mean - $::env(CLOCK_RESET_LEAD)) }]
 set step [expr { ($top_level - $tap_arrival) / 5 }]
+# The plan allows 60 ps a step. When the span asks for more, the top level comes lower instead: its crossing into
+# the divided domains has room at the top (85.5 ps of 120 at SS on run R8), while a step of 60.6 ps here came out
+# at 74.6 ps after routing, since a level that needs more than the trim range takes a second coarse cell.
+if { $step > $::env(CLOCK_STEP_MAX) } {
+  utl::info FLW 969 [format "chain step %.1f ps held to %.1f ps; top level at %.1f ps instead of %.1f" $step \
+    $::env(CLOCK_STEP_MAX) [expr { $tap_arrival + 5 * $::env(CLOCK_STEP_MAX) }] $top_level]
+  set step $::env(CLOCK_STEP_MAX)
+}
 set targets [dict create]
 for { set level 1 } { $level <= 5 } { incr level } {
   dict set targets $level [expr { $tap_arrival + $level * $step }]
@@ -230,17 +238,32 @@ utl::info FLW 992 [format "rst_n port register below chain level %s at %.1f ps, 
   [slow_arrival $clock_pin clk_smp] $register_mean]
 # The levels lie a chain step apart, so the nearest can still leave the register most of the window early: one
 # at 29 ps before the mean at this stage came out 34.6 ps before it after routing, where sign-off allows 33.3
-# (run R8). A tap cell ahead of the branch's root cell moves it one tap delay later, and stays only if that
-# brings the register nearer the mean.
+# (run R8). At the mean itself, rst_n's hold at SS failed by 2 ps, since its path has only the 60 ps minimum
+# budget. A cell ahead of the branch's root cell, a tap cell or one of the trim cells, moves the register later;
+# the choice, none included, is the one that puts it nearest CLOCK_PORT_REGISTER_LEAD before the mean.
 set arrival [slow_arrival $clock_pin clk_smp]
-if { $arrival < $register_mean } {
+set aim [expr { $register_mean - $::env(CLOCK_PORT_REGISTER_LEAD) }]
+if { $arrival < $aim } {
   set level_net [$branch_input getNet]
   set trim_net [buffer_loads $level_net [list $branch_input] $tap_cell clk_gen_rst_n_trim $center]
-  set trimmed [slow_arrival $clock_pin clk_smp]
-  if { abs($trimmed - $register_mean) < abs($arrival - $register_mean) } {
-    utl::info FLW 970 [format "rst_n port register behind a tap cell at %.1f ps, was %.1f" $trimmed $arrival]
+  set trim [$block findInst clk_gen_rst_n_trim]
+  set best {}
+  set best_error [expr { abs($arrival - $aim) }]
+  foreach cell [lsort -unique [concat $tap_cell $::env(CLOCK_TRIM_CELLS)]] {
+    $trim swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set error [expr { abs([slow_arrival $clock_pin clk_smp] - $aim) }]
+    if { $error < $best_error } {
+      set best $cell
+      set best_error $error
+    }
+  }
+  if { $best != {} } {
+    $trim swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    utl::info FLW 970 [format "rst_n port register behind %s at %.1f ps, was %.1f, aim %.1f" $best \
+      [slow_arrival $clock_pin clk_smp] $arrival $aim]
   } else {
-    set trim [$block findInst clk_gen_rst_n_trim]
     set ::clock_cells [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $::clock_cells $trim] \
       $trim_net]
     $branch_input disconnect
@@ -248,8 +271,7 @@ if { $arrival < $register_mean } {
     odb::dbInst_destroy $trim
     odb::dbNet_destroy $trim_net
     estimate_parasitics -placement
-    utl::info FLW 970 [format "rst_n port register kept at %.1f ps; behind a tap cell it would be at %.1f" \
-      [slow_arrival $clock_pin clk_smp] $trimmed]
+    utl::info FLW 970 [format "rst_n port register kept at %.1f ps, aim %.1f" [slow_arrival $clock_pin clk_smp] $aim]
   }
 }
 

@@ -62,4 +62,10 @@ export CLOCK_RESET_LEAD = 120
 # tree from the other trees get a guard of their own in the routed sessions at FF (hold_guard.tcl).
 export HOLD_SLACK_MARGIN = 15
 export ECO_HOLD_MARGIN = 15
+# Most a step of the top's reset chain may take at the tree stage (ps); the plan's limit after routing is 60, and
+# routing lengthened steps of 56 ps by up to 9% (run R8).
+export CLOCK_STEP_MAX = 53
+# Where the top's rst_n port register aims before the clk_smp mean at the tree stage (ps): inside the port window
+# of 33.3 ps after routing, and early enough for rst_n's hold with its 60 ps minimum budget.
+export CLOCK_PORT_REGISTER_LEAD = 12
 export ROUTED_HOLD_GUARD = $(HOOK_DIR)/tile/hold_guard.tcl
