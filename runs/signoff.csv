@@ -1,31 +1,31 @@
 name,figure,value
 channel,bench_channel_samples_per_smp_cycle,2
 channel,bench_feedback_latency_cycles,16
-channel,cell_area_um2,7467.69
-channel,core_area_um2,22156
+channel,cell_area_um2,7241.11
+channel,core_area_um2,22106.5
 channel,die_area_um2,22156
 channel,excepted_endpoints,16
 channel,exceptions,7
-channel,hold_slack_ns,0.014192
+channel,hold_slack_ns,0.008695
 channel,max_delays_ns,10
 channel,period_ns,0.666666
-channel,power_mw,33.1727
-channel,setup_slack_ns,0.025749
+channel,power_mw,33.1894
+channel,setup_slack_ns,0.027291
 channel,synth_cells,42867
 channel,timed_endpoints,32400
-channel,wire_length_um,349280
+channel,wire_length_um,345972
 tile,bench_channel_samples_per_smp_cycle,2
 tile,bench_feedback_latency_cycles,16
-tile,cell_area_um2,1168.6
-tile,core_area_um2,113856
+tile,cell_area_um2,935.161
+tile,core_area_um2,113626
 tile,die_area_um2,113856
 tile,excepted_endpoints,1568
 tile,exceptions,12
-tile,hold_slack_ns,0.011357
+tile,hold_slack_ns,0.00477
 tile,max_delays_ns,11.333
 tile,period_ns,0.666666
-tile,power_mw,143.025
-tile,setup_slack_ns,0.090388
+tile,power_mw,143.256
+tile,setup_slack_ns,0.096131
 tile,synth_cells,3255
 tile,timed_endpoints,6904
-tile,wire_length_um,177198
+tile,wire_length_um,173962
