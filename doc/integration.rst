@@ -471,8 +471,17 @@ The tile has full scan in 40 chains, eight in each partition and eight at the to
      - input budget 0 to 5000 ps from the mean scan_clk arrival
    * - scan_out[39:0]
      - output budget 0 to 5000 ps from the mean scan_clk arrival
-   * - other functional inputs and outputs
-     - 0 to 4000 ps each way from the mean scan_clk arrival
+   * - rst_n
+     - input budget 60 to 4000 ps from the mean scan_clk arrival, the functional minimum (see Sample reset)
+   * - dac0_word to dac3_word
+     - output budget 0 to 4000 ps from the mean scan_clk arrival
+   * - fb_state, fb_valid, start_strobe, tile_ready
+     - 0 to 4000 ps each way from the mean arrival at the registers behind the top's sequencer root mux (the shift
+       constraints' clock scan_seq)
+   * - the AHB inputs and outputs
+     - 0 to 4000 ps each way from the mean arrival at the registers behind the top's hclk root mux (scan_hclk)
+
+In shift the sequencer and hclk trees take scan_clk behind delays at their root muxes that keep the sequencer tree at its functional offset after the sample tree and the hclk tree level with it, so their registers lie up to about 220 ps (SS) after the mean of all scan_clk registers. Each functional port is therefore timed against the registers of its own tree, as in the functional mode; against the mean of all registers the shift mode asked the ports of the later trees for hold delay that their functional setup budgets could not give (run record Release 1.1: hold recovery). The hand-off SDC of the shift mode names the reference register of each of these clocks.
 
 Only the functional and shift modes are constrained, and no capture mode is. In shift the dividers keep running on scan_clk, but no register takes their output as a clock, and the forwarded clocks keep toggling (see Forwarded clocks).
 
@@ -481,7 +490,7 @@ A shift leaves the dividers, every register and possibly the memories in an arbi
 Open items
 ----------
 
-The tile is not signed off. Tile F4 passes 29 checks and leaves its levels check open, and channel F4 passes 27 and leaves its sdc check open. Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run record Reset chain and rst_n (section Open after R5).
+The tile is not signed off. In release 1.1, tile F7 passes 30 checks and leaves its levels check open, and channel F7 passes 28 and leaves its sdc check open. The top's reset chain steps by up to 61.9 ps at SS against the plan's 60 ps (own clock report on R9). Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run records Reset chain and rst_n and Release 1.1: hold recovery.
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +504,8 @@ The tile is not signed off. Tile F4 passes 29 checks and leaves its levels check
    * - The tile's levels check stays open because the channel's whole run is not PASS.
      - follows from the item above
      - nothing of its own
-   * - Hold buffers that the flow's repair, with both corners in one session, put at both levels
-     - 4,597 of the top's 10,197 cells and 5,706 in each partition (R5), most of the top's on paths far from a hold miss (R4 analysis)
+   * - Hold buffers
+     - Release 1.1 repairs hold one corner and one mode a session: 2,604 hold buffers in each partition and 1,753 at the top (R9), against 5,706 and 4,522 with both corners in one session (R5)
      - area and leakage only
    * - The tile's clock targets carry a fixed allowance for the clock tree stage's estimate, which differs from the routed tile.
      - The allowance is 20 ps. The routed means meet their targets at SS (see Clocks).
@@ -508,7 +517,7 @@ The tile is not signed off. Tile F4 passes 29 checks and leaves its levels check
      - Flat arrivals at the pins 452 to 524 ps (DAC clocks) and 746 to 846 ps (fb_clk) at SS (R5, hand-off check)
      - The PHYs and the readout tile time against their own clocks (see Forwarded clocks and Hand-off views).
 
-Run R5 closes the two items that R4 had left open besides the tool row. The reset chain steps by at most 59.1 ps in the partitions and 57.8 ps at the top (60 ps allowed), and flat timing of rst_n passes at SS and FF with the budget's new minimum of 60 ps (see Sample reset).
+Run R5 closes the two items that R4 had left open besides the tool row. The reset chain steps by at most 59.1 ps in the partitions and 57.8 ps at the top (60 ps allowed), and flat timing of rst_n passes at SS and FF with the budget's new minimum of 60 ps (see Sample reset). In release 1.1 (R9) the partitions' steps are at most 56.0 ps, but the top's reach 61.9 ps at SS, which the chip sees only as less margin on the reset release across the top's crossings.
 
 Hand-off views
 --------------

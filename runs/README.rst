@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. A run is named by its stage and a number, and its record names the commit it was made from. Slacks are in ps, setup at the slow corner and hold at the fast one, with ideal clocks before the tree. Overflow is the global placement's final figure. Area is the core area in um2.
+Each run that decided something has a record beside this table. ``signoff.csv`` holds the main figures of the latest release, which sign-off's record check compares a run with; ``scripts/record_figures.py`` writes it from the sign-off reports. A run is named by its stage and a number, and its record names the commit it was made from. Slacks are in ps, setup at the slow corner and hold at the fast one, with ideal clocks before the tree. Overflow is the global placement's final figure. Area is the core area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +256,23 @@ Each run that decided something has a record beside this table. A run is named b
      - 0 (DRC deck)
      - 22,156
      - Hold repair by corner and mode
+   * - R8
+     - channel, tile
+     - GDS, rerun from the tree in a build folder of its own; shift budgets by tree, top hold guard, reset chain step limit
+     - channel 27.3, tile 94.0 (sign-off slack check)
+     - 0
+     - channel 8.7 (FF), tile 11.5 (func, SS)
+     - not read
+     - not run
+     - 22,107 and 113,626 (core)
+     - Release 1.1: hold recovery
+   * - R9, F7, F8
+     - channel, tile
+     - ``make signoff`` on a clean checkout of 9ca663d (release 1.1), then ``signoff run --release`` at both levels
+     - channel 27.3, tile 96.1 (func, SS)
+     - 0
+     - channel 8.7 (FF), tile 4.8 (func, SS)
+     - not read
+     - 0 (DRC deck)
+     - 22,107 and 113,626 (core)
+     - Release 1.1: hold recovery
