@@ -12,6 +12,7 @@
 #   REPAIR_CLOCKS  1 to even out the routed trees first (the slow corner's functional session)
 #   hold slack aimed for: HOLD_SLACK_MARGIN before routing, ECO_HOLD_MARGIN after it (ps)
 #   ROUTED_HOLD_GUARD  optional constraints added in the routed sessions at the fast corner
+#   ROUTED_CHAIN_TRIM  optional script run after the routed trees are evened out
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if { [llength $::env(CORNERS)] != 1 } {
@@ -50,6 +51,10 @@ if { $::env(REPAIR_ROUTED) } {
     # Routing spreads the trees that were balanced on estimated wires, mostly behind the clock gates.
     repair_clock_tree -max_skew $::env(ECO_MAX_SKEW) -judge_by skew -extract_args $extract_args \
       -route_args $route_args
+    # A level may even out its clock-generation chain here by swapping cell flavours (ROUTED_CHAIN_TRIM).
+    if { [info exists ::env(ROUTED_CHAIN_TRIM)] && $::env(ROUTED_CHAIN_TRIM) ne "" } {
+      source $::env(ROUTED_CHAIN_TRIM)
+    }
   }
   # A round is kept for any gain, so that one endpoint that does not improve holds back no other. Setup repair
   # keeps the hold buffers of earlier sessions, and hold repair pads only the ends that miss the margin.
