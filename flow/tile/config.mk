@@ -69,3 +69,11 @@ export CLOCK_STEP_MAX = 53
 # of 33.3 ps after routing, and early enough for rst_n's hold with its 60 ps minimum budget.
 export CLOCK_PORT_REGISTER_LEAD = 12
 export ROUTED_HOLD_GUARD = $(HOOK_DIR)/tile/hold_guard.tcl
+# Reset chain steps evened out on the routed database at the slow corner (ps): the plan's limit is 60 a step and
+# 120 at the crossing from the top level into the sequencer reset register, and the flow's routed arrivals were
+# within 0.2 ps of the clock report's on run R9. The rst_n port register, which hangs on the chain, lay 15.3 ps
+# before the clk_smp mean of a 33.3 ps window at sign-off (F7).
+export ROUTED_CHAIN_TRIM = $(HOOK_DIR)/chain_trim.tcl
+export CHAIN_STEP_AIM = 56
+export CHAIN_CROSSING_MAX = 115
+export CHAIN_PORT_SHIFT_MAX = 8
