@@ -16,15 +16,15 @@ channel,timed_endpoints,32400
 channel,wire_length_um,345972
 tile,bench_channel_samples_per_smp_cycle,2
 tile,bench_feedback_latency_cycles,16
-tile,cell_area_um2,935.161
+tile,cell_area_um2,935.424
 tile,core_area_um2,113626
 tile,die_area_um2,113856
 tile,excepted_endpoints,1568
 tile,exceptions,12
-tile,hold_slack_ns,0.00477
+tile,hold_slack_ns,0.007758
 tile,max_delays_ns,11.333
 tile,period_ns,0.666666
-tile,power_mw,143.256
+tile,power_mw,143.257
 tile,setup_slack_ns,0.096131
 tile,synth_cells,3255
 tile,timed_endpoints,6904
