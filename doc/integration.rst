@@ -3,7 +3,7 @@ Integration notes
 
 Gittern-AWG is the waveform sequencer tile of an AWG chip in ASAP7 that holds four such tiles. A tile drives four DAC channels at 3 GS/s. It holds one hardened channel partition (``awg_channel``), placed four times as u_channel_0 to u_channel_3 from west to east along the south edge, and the shared top logic (``gittern_tile``) in an L-shaped area along the west and north edges. Each channel steps its own command table, plays stored waveforms on four pulse generators with their own NCOs, and sends eight 16-bit samples in every 128-bit word to its DAC PHY on its own clk_dac. The top holds the AHB-Lite slave that loads every memory, the shared frequency and phase table, the feedback router from the readout tile, the timebase with the start strobe, and the reset pipeline that aligns the tile's nine clock dividers. All sample clocks come from clk_smp (1.5 GHz), which the tile divides by 2 (clk_seq) and by 4 (clk_dac), and the AHB clock hclk (200 MHz) is asynchronous to them. The ports are specified in the Interface chapter, and the floorplan and clocking in the Design plan.
 
-Every figure below names its run. R5 is the current layout of both levels on the frozen outline, and the project's clock report, flat timing, scan flush and M7 check were run on it. F4 is the whole sign-off of each level on the R5 layouts. Both are described in the run record Reset chain and rst_n. R4 and F3 are the runs before (run record Closure on the frozen outline), from which R5 differs in the clock-generation chains, the cells of the divided paths and the rst_n path, and the figures that name them were not measured again. The tile is not signed off. In F4 the tile passes 29 checks and the channel 27, and each level has one check open, listed with the other open items at the end.
+Every figure below names its run. R10 is the layout of release 1.1 and F9 its whole sign-off at each level (run record Release 1.1: reset chain and hand-off Liberty), and the README gives their figures. Figures that name R5 (run record Reset chain and rst_n), the layout before hold was repaired one corner and one mode a session, or R4 (run record Closure on the frozen outline) were not measured again, unless a section gives R10's beside them. The tile is not signed off. In F9 the tile passes 29 checks and the channel 27, and each level has one check open, listed with the other open items at the end.
 
 Outline and layers
 ------------------
@@ -490,7 +490,7 @@ A shift leaves the dividers, every register and possibly the memories in an arbi
 Open items
 ----------
 
-The tile is not signed off. In release 1.1, tile F7 passes 30 checks and leaves its levels check open, and channel F7 passes 28 and leaves its sdc check open. The top's reset chain steps by up to 61.9 ps at SS against the plan's 60 ps (own clock report on R9). Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run records Reset chain and rst_n and Release 1.1: hold recovery.
+The tile is not signed off. In release 1.1 (run R10), tile F9 passes 29 checks and leaves its levels check open, and channel F9 passes 27 and leaves its sdc check open, and every own check of the project passes. Every item below stands in the README (section What is closed and what is open), in the sign-off's list of open items or in the run records Reset chain and rst_n, Release 1.1: hold recovery and Release 1.1: reset chain and hand-off Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +505,7 @@ The tile is not signed off. In release 1.1, tile F7 passes 30 checks and leaves 
      - follows from the item above
      - nothing of its own
    * - Hold buffers
-     - Release 1.1 repairs hold one corner and one mode a session: 2,604 hold buffers in each partition and 1,753 at the top (R9), against 5,706 and 4,522 with both corners in one session (R5)
+     - Release 1.1 repairs hold one corner and one mode a session: 2,604 hold buffers in each partition and 1,756 at the top (R10), against 5,706 and 4,522 with both corners in one session (R5)
      - area and leakage only
    * - The tile's clock targets carry a fixed allowance for the clock tree stage's estimate, which differs from the routed tile.
      - The allowance is 20 ps. The routed means meet their targets at SS (see Clocks).
@@ -517,7 +517,7 @@ The tile is not signed off. In release 1.1, tile F7 passes 30 checks and leaves 
      - Flat arrivals at the pins 452 to 524 ps (DAC clocks) and 746 to 846 ps (fb_clk) at SS (R5, hand-off check)
      - The PHYs and the readout tile time against their own clocks (see Forwarded clocks and Hand-off views).
 
-Run R5 closes the two items that R4 had left open besides the tool row. The reset chain steps by at most 59.1 ps in the partitions and 57.8 ps at the top (60 ps allowed), and flat timing of rst_n passes at SS and FF with the budget's new minimum of 60 ps (see Sample reset). In release 1.1 (R9) the partitions' steps are at most 56.0 ps, but the top's reach 61.9 ps at SS, which the chip sees only as less margin on the reset release across the top's crossings.
+Run R5 closes the two items that R4 had left open besides the tool row. The reset chain steps by at most 59.1 ps in the partitions and 57.8 ps at the top (60 ps allowed), and flat timing of rst_n passes at SS and FF with the budget's new minimum of 60 ps (see Sample reset). In release 1.1 (R10) the partitions' steps are at most 56.1 ps and the top's at most 55.4 ps at SS. Routing had lengthened two of the top's steps to 60.2 and 61.8 ps (R9), so the routed database now gets eight of the top chain's buffers swapped between threshold flavours, which changes no wire. The top level of the chain then lies 114.1 ps before the sequencer reset register, within the 120 ps of a crossing.
 
 Hand-off views
 --------------
@@ -557,11 +557,11 @@ Hand-off views
 
 ``make handoff-check`` checks the views once by a run, and ``make handoff-check-fault`` shows it failing on a LEF with one pin moved, a LEF with an unparsed line, a LEF with one pin 23 nm past the edge, a GDS with one cell read twice and a Liberty with one DAC bit's late arcs 40 ps faster. The check also requires every LEF shape and every GDS shape, flattened, to lie inside the die, and every cell of the GDS to be defined once. On the views of R4 the tile's LEF agrees with its GDS in outline, layers and all 753 signal pins (the channel's in all 345), and the tile's GDS holds the channel four times with the geometry of the channel's own GDS.
 
-The views of R5 do not pass the outline and cell checks. At both levels the bottom and top rows of standard cells lie on the die edge, so the kit cells of those rows reach up to 22 nm past it (gate cut, M1 rails, V0), and the power grid's VSS rails on the edge are joined to the M5 straps by via stacks that reach 23 nm past it on M5 (17 nm on M3, 12 nm on M4). The abstract's obstructions cover the block's bounding box and therefore reach 23 nm past the south and north edges too. The pins lie inside the outline. The tile's GDS also holds 258 of the channel's cells twice, kit cells and vias, because the merge reads them from the kit or the tile's own DEF and again from the channel's GDS. Their two copies are identical, and removing the second copy leaves the flattened layout unchanged on every layer (KLayout XOR on the R5 tile). A chip that abuts the tile must allow for the 23 nm until the rows are moved off the die edge.
+The views of R5 do not pass the outline and cell checks. At both levels the bottom and top rows of standard cells lie on the die edge, so the kit cells of those rows reach up to 22 nm past it (gate cut, M1 rails, V0), and the power grid's VSS rails on the edge are joined to the M5 straps by via stacks that reach 23 nm past it on M5 (17 nm on M3, 12 nm on M4). The abstract's obstructions cover the block's bounding box and therefore reach 23 nm past the south and north edges too. The pins lie inside the outline. The tile's GDS also holds 258 of the channel's cells twice, kit cells and vias, because the merge reads them from the kit or the tile's own DEF and again from the channel's GDS. Their two copies are identical, and removing the second copy leaves the flattened layout unchanged on every layer (KLayout XOR on the R5 tile). Since release 1.1 the rows stop one row inside the south and north edges, the macros are placed from the die edges, and the merge keeps one copy of each cell, so the views of R9 and R10 pass both checks at both levels and every shape lies inside the die.
 
 The tile's Liberty relates every functional port to a clock pin of the tile: the DAC words, tile_ready, the feedback, start_strobe and rst_n to clk_smp, the AHB ports to hclk, and the scan ports to scan_clk. The divided clocks are generated inside the tile, so each arc of a clk_seq or clk_dac register is written against the clk_smp pin with the divider and the divided tree folded in, which is why the feedback setup is negative. The view cannot tell which clk_smp edges are clk_seq or clk_dac edges, and it has no arc for dac0_clk to dac3_clk and fb_clk. A timer that reads the view alone therefore launches and captures these ports on every clk_smp edge, which is pessimistic for every multi-cycle transfer. The chip times the DAC words against the PHY's own clk_dac and the feedback against the readout tile's own clk_seq, both built to the same insertion targets, as section Forwarded clocks describes.
 
-.. list-table:: Liberty against flat timing of the routed tile, view minus flat (ps, R5)
+.. list-table:: Liberty against flat timing of the routed tile, view minus flat (ps, R10)
    :header-rows: 1
 
    * - ports
@@ -571,36 +571,38 @@ The tile's Liberty relates every functional port to a clock pin of the tile: the
      - FF
    * - dac0_word to dac3_word
      - clock to output, late / early
-     - +6.8 to +8.1 / -3.3 to -2.1
-     - +5.1 to +6.0 / -2.5 to -1.5
-     - +4.2 to +4.9 / -2.3 to -1.6
+     - +7.0 to +9.0 / -3.2 to -2.8
+     - +5.5 to +6.5 / -2.3 to -2.0
+     - +4.5 to +5.1 / -2.1 to -1.8
    * - fb_state, fb_valid, start_strobe
      - setup / hold
-     - +1.8 to +1.9 / +3.8 to +4.0
-     - +1.3 to +1.4 / +2.9
-     - +1.3 / +2.3 to +2.4
+     - +1.8 / +0.3 to +0.4
+     - +1.4 to +1.5 / +0.2 to +0.3
+     - +1.4 / 0.0 to +0.1
    * - rst_n
      - setup / hold
-     - +1.1 / +0.6
-     - +0.8 / +0.5
-     - +0.7 / +0.4
+     - +1.0 / +0.2
+     - +0.8 / +0.2
+     - +0.7 / 0.0
    * - tile_ready
      - clock to output, late / early
-     - +4.4 / -2.6
-     - +4.0 / -1.9
-     - +3.3 / -1.7
+     - +1.1 / -1.8
+     - +1.4 / -1.4
+     - +1.1 / -1.7
    * - AHB inputs
      - setup / hold
-     - +1.0 to +13.1 / +2.5 to +10.8
-     - +0.8 to +11.6 / +1.7 to +7.4
-     - +0.8 to +11.4 / +1.0 to +5.1
+     - +0.9 to +1.1 / +2.3 to +2.4
+     - +0.8 to +0.9 / +1.6 to +1.7
+     - +0.8 to +0.9 / +1.0 to +1.1
    * - AHB outputs
      - clock to output, late / early
-     - +2.7 to +3.2 / -1.3 to 0.0
-     - +1.9 to +2.1 / -0.9 to 0.0
-     - +1.2 to +1.4 / -0.9 to 0.0
+     - +2.6 to +2.7 / -1.3 to -0.1
+     - +1.8 to +2.0 / -1.0 to 0.0
+     - +1.0 to +1.2 / -1.0 to -0.1
 
-Every difference makes the view more pessimistic than flat timing, by at most 13.1 ps.
+Every difference makes the view more pessimistic than flat timing, by at most 9.0 ps, and none makes it optimistic.
+
+The tile's views time the inputs of a gate that share one net one at a time, as flat timing and sign-off do. With the layout tool's default, which switches such inputs together, two address-decode gates of the AHB slave (one net on two and on three pins) read 7 and 12 ps slower, and the AHB setup arcs of R9 were up to 20.8 ps pessimistic at SS. The channel's views, which the tile's flow reads, keep that default, and differed by at most 0.5 ps without it on R9's layout (run record Release 1.1: reset chain and hand-off Liberty).
 
 Every arc of both levels' Liberty carries the constraints' 5% on-chip variation, early and late. Setup and hold arcs are derived from paths with the derates applied, and every delay arc (clock to output, combinational and clock insertion) has its late tables multiplied by 1.05 and its early tables by 0.95. The chip must therefore apply no derate to the tile's or the channel's cell delays (set_timing_derate 1.0 on the cell), and derates only its own cells and wires. The view writer takes the derates into the check arcs alone, so the hand-off rule scales the delay arcs after writing. On R5 at SS the late clock-to-output arc of dac0_word[0] is 953.2 ps as written and 1000.9 ps in the handed-off view, against 946.7 ps and 994.0 ps in flat timing without and with the derates, while the feedback setup arc is the same in both (flat -377.4 ps without and -324.4 ps with the derates, view -322.6 ps). The handed-off tile SDC leaves the channel's view underated for the same reason, and the flow's own partition views, which the tile's layout reads, carry the variation in their check arcs alone, as before.
 

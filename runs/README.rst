@@ -268,7 +268,7 @@ Each run that decided something has a record beside this table. ``signoff.csv`` 
      - Release 1.1: hold recovery
    * - R9, F7, F8
      - channel, tile
-     - ``make signoff`` on a clean checkout of 9ca663d (release 1.1), then ``signoff run --release`` at both levels
+     - ``make signoff`` on a clean checkout of 9ca663d (first cut of release 1.1), then ``signoff run --release`` at both levels
      - channel 27.3, tile 96.1 (func, SS)
      - 0
      - channel 8.7 (FF), tile 4.8 (func, SS)
@@ -276,3 +276,23 @@ Each run that decided something has a record beside this table. ``signoff.csv`` 
      - 0 (DRC deck)
      - 22,107 and 113,626 (core)
      - Release 1.1: hold recovery
+   * - X2
+     - tile
+     - GDS, rerun from global route on R9's layouts in a build folder of its own; reset chain trimmed on the routed database, hand-off views with a gate's inputs timed one at a time
+     - tile 96.1 (sign-off slack check)
+     - 0
+     - tile 7.8 (func, SS)
+     - not read
+     - not run
+     - 113,626 (core)
+     - Release 1.1: reset chain and hand-off Liberty
+   * - R10, F9, F10
+     - channel, tile
+     - ``make signoff`` on a clean checkout of 627e68f (release 1.1), then ``signoff run --release`` at both levels
+     - channel 27.3, tile 96.1 (func, SS)
+     - 0
+     - channel 8.7 (FF), tile 7.8 (func, SS)
+     - not read
+     - 0 (DRC deck)
+     - 22,107 and 113,626 (core)
+     - Release 1.1: reset chain and hand-off Liberty
