@@ -4,6 +4,7 @@ set -euo pipefail
 out=$1
 tile_netlist=${2:-}
 channel_netlist=${3:-}
+design=${XPROP_DESIGN:-designs/tile.json}
 threads=${XPROP_THREADS:-4}
 seed=${XPROP_SEED:-1}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -21,7 +22,7 @@ if [ -n "$tile_netlist" ]; then
     echo "$netlist" >> "$list"
   done
 else
-  python3 -c "import json; print('\n'.join(json.load(open('designs/tile.json'))['files']))" >> "$list"
+  python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))" >> "$list"
 fi
 echo tests/xprop_tb.sv >> "$list"
 printf '%s\n' tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv >> "$list"
