@@ -10,6 +10,7 @@ include scripts/physical.mk
 include scripts/flat.mk
 include tools/handoff.mk
 include scripts/handoff.mk
+include scripts/eco.mk
 
 # function checks of sign-off on the sources
 bench-%:
