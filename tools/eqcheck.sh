@@ -11,7 +11,7 @@ reset=${EQCHECK_RESET:-}
 constants=${EQCHECK_CONSTANTS:-}
 threads=${EQCHECK_THREADS:-4}
 budget=${EQCHECK_BUDGET:-3600}
-design=designs/$level.json
+design=${EQCHECK_DESIGN:-designs/$level.json}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 for input in "$design" "$netlist" "$hints/hints.lec" tools/eqcheck.job; do

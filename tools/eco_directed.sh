@@ -1,0 +1,92 @@
+#!/bin/bash
+# usage: tools/eco_directed.sh SRC_ROOT OUT_DIR [expect-fail]
+set -euo pipefail
+[ $# -ge 2 ] && [ $# -le 3 ] || { echo "usage: tools/eco_directed.sh SRC_ROOT OUT_DIR [expect-fail]"; exit 2; }
+mode=${3:-pass}
+[ "$mode" = pass ] || [ "$mode" = expect-fail ] || { echo "eco_directed: unknown mode $mode"; exit 2; }
+root=$(cd "$(dirname "$0")/.." && pwd)
+[ -d "$1" ] || { echo "eco_directed: no folder $1"; exit 1; }
+src=$(cd "$1" && pwd)
+mkdir -p "$2"
+out=$(cd "$2" && pwd)
+threads=${ECO_DIRECTED_THREADS:-4}
+seeds=${ECO_DIRECTED_SEEDS:-1 2 3}
+limit=${ECO_DIRECTED_TIMEOUT:-400}
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+groups=(asap7sc7p5t_SIMPLE_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_AO_RVT_TT_201020
+  asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101)
+cd "$root"
+
+design=$src/designs/tile.json
+[ -f "$design" ] || design=$root/designs/tile.json
+list=$out/files.f
+python3 - "$design" "$src" "$root" "$list" <<'EOF'
+import json
+import pathlib
+import sys
+
+design_path, src, root, list_path = (pathlib.Path(arg) for arg in sys.argv[1:])
+design = json.loads(design_path.read_text())
+
+
+def located(name):
+    for base in (root, src):
+        path = base / name
+        if path.is_file():
+            return str(path.resolve())
+    sys.exit(f"eco_directed: {name} of {design_path} is missing")
+
+
+files = []
+replaced = 0
+for name in design["files"]:
+    if pathlib.Path(name).name == "sync_2ff.sv":
+        files.append(str(root / "eco/tests/sync_2ff_random.sv"))
+        replaced += 1
+    else:
+        files.append(located(name))
+if replaced != 1:
+    sys.exit(f"eco_directed: {design_path} lists sync_2ff.sv {replaced} times, expected once")
+models = [located(name) for name in design.get("bench", {}).get("files", [])
+          if pathlib.Path(name).name.startswith("fakeram_")]
+if not models:
+    folder = src / "tb/models" if (src / "tb/models").is_dir() else root / "tb/models"
+    models = sorted(str(path.resolve()) for path in folder.glob("fakeram_*.sv"))
+if not models:
+    sys.exit("eco_directed: no memory models")
+files += models + [str(root / "eco/tests/load_bridge_reset_tb.sv")]
+list_path.write_text("\n".join(files) + "\n")
+EOF
+for group in "${groups[@]}"; do
+  [ -f "$stdcell/$group.v" ] || { echo "eco_directed: missing kit model $stdcell/$group.v"; exit 1; }
+  echo "-v $stdcell/$group.v" >> "$list"
+done
+echo "eco_directed: $(grep -c . "$list") files from $design, mode $mode, seeds $seeds"
+
+failed=0
+for seed in $seeds; do
+  log=$out/run_$seed.log
+  status=0
+  start=$(date +%s)
+  timeout "$limit" poppy sim -f "$list" --top load_bridge_reset_tb --seed "$seed" --threads "$threads" \
+    --build-threads "$threads" -nospecify --cache "$out/cache" "+seed=$seed" > "$log" 2>&1 || status=$?
+  seconds=$(( $(date +%s) - start ))
+  verdict=$(grep -E '^DIRECTED (PASS|FAIL [0-9]+|ERROR [0-9]+)$' "$log" | tail -n 1 || true)
+  grep -E '^(transfers checked|latest OKAY|synchronizer)' "$log" | sed "s/^/seed $seed: /" || true
+  grep -E '^FAIL ' "$log" | head -n 8 | sed "s/^/seed $seed: /" || true
+  grep -E '^(faults|failures of) ' "$log" | sed "s/^/seed $seed: /" || true
+  echo "seed $seed: ${verdict:-no verdict} (exit $status, $seconds s), log $log"
+  if ! grep -q '^transfers checked ' "$log"; then
+    echo "eco_directed: seed $seed did not complete"
+    failed=1
+  elif [ "$mode" = pass ]; then
+    [ "$status" -eq 0 ] && [ "$verdict" = "DIRECTED PASS" ] || failed=1
+  else
+    [ "$status" -ne 0 ] && [[ "$verdict" =~ ^DIRECTED\ FAIL\ [0-9]+$ ]] || failed=1
+  fi
+done
+if [ "$failed" -ne 0 ]; then
+  echo "eco_directed: FAIL ($mode)"
+  exit 1
+fi
+echo "eco_directed: PASS ($mode)"
