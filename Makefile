@@ -11,6 +11,7 @@ include scripts/flat.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 include scripts/eco.mk
+include tools/eco_synth.mk
 
 # function checks of sign-off on the sources
 bench-%:

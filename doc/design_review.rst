@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work the plan was reviewed by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. The plan with its Interface chapter was later reviewed in the same way, which gave the last four cases below. Every fix is covered by the test or run named beside it.
+Before any design work the plan was reviewed by readers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. The plan with its Interface chapter was later reviewed in the same way, which gave the last four cases of the Specification table. Every fix is covered by the test or run named beside it.
 
 Architecture
 ------------
@@ -143,3 +143,53 @@ Specification
      - serious
      - A north-edge output, tile_ready, is high from cycle 2 (clk_smp edge E17). start_strobe and fb_valid are ignored while it is low, and the specification no longer claims that the first transfer is taken. On the AHB side, the ID register's ready bit shows when the load bridge takes transfers again, and the first transfer after it is taken.
      - bench run sample_reset, which checks the timing of tile_ready
+
+Load bridge ECO (release 1.2)
+-----------------------------
+
+Release 1.1 broke the rule of the Interface chapter, section Sample reset, for a transfer answered just before a sample reset. The two defects below were shown by the directed load bridge test on release 1.1's RTL, and the ECO plan (Design plan, section Load bridge across a sample reset) was then reviewed by one reader who had no part in it, given the requirements, the plan, the bridge's RTL and the Interface chapter. The findings E1 to E5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 24
+     - A write that the sample side answered shortly before a sample reset ends with ERROR although it took place: the sample reset clears ack_q before the hclk side has seen it, and the hclk side then refuses the request when ready falls.
+     - serious
+     - The answer and its fields no longer take the sample reset and hold until the hclk side drops the request.
+     - directed test eco-directed, failing on release 1.1 (eco-directed-release)
+   * - 25
+     - An access that the target refused, or a read, ends OKAY (with zero data): the hclk side has caught the acknowledge when the sample reset clears response_error_q and response_rdata_q, which it reads without a synchronizer.
+     - serious
+     - As 24: the response fields change only with a new answer.
+     - eco-directed, failing on release 1.1
+   * - E1
+     - The plan read "ends normally" as OKAY. A refused write or a table access while a swap is armed is answered with ERROR, and ends OKAY if the response is cleared after the hclk side caught the acknowledge.
+     - serious
+     - The expected outcome is the sample side's own answer, error bit and read data. Refused accesses are in the sweep.
+     - eco-directed
+   * - E2
+     - The locked bench fails a pending transfer that ends OKAY more than 40 clk_smp edges after rst_n is sampled low. Answers kept up to rst_seq end near 36 to 44 edges by hclk phase, and a test that forces rst_seq never sees it.
+     - serious
+     - Answers stop at the rst_n pin register, so an OKAY ends within 37.5 edges with a three-edge synchronizer and within 30 with two. The bound is now written in the Interface chapter, and the bench is unchanged.
+     - eco-directed, driven from rst_n; the bench on the patched copy (sign-off tile_eco)
+   * - E3
+     - ack and tile_ready reach the hclk side through separate synchronizers, either of which can resolve a cycle late. Refusing when ready falls, or preferring the acknowledge only in the same cycle, ends an answered transfer with ERROR in silicon.
+     - serious
+     - The last answer comes 15 clk_smp edges (two hclk periods) before tile_ready can fall, so it leaves its synchronizer at least one hclk cycle before the low ready does, whatever the latencies.
+     - eco-directed, with synchronizers of random two- or three-edge latency
+   * - E4
+     - Changing rtl/ or the flow's shared extraction would make make build a different release 1.1 tile, so the ECO's start and the frozen comparison would be a new layout.
+     - serious
+     - Release 1.1's RTL, bench and flow stay as they are. The change is a patch in eco/ applied to a copy in the build folder, and the ECO's design and synthesized netlist point at that copy.
+     - frozen check of sign-off tile_eco against release 1.1's final database
+   * - E5
+     - The router moves neighbouring wires and clock trunks, and the frozen check compares a tree's cells and sinks but not its wires. The patch lies beside the rst_n register, the reset chain's top level and crossing pairs within a few ps of their limits.
+     - serious
+     - Only the changed nets are routed, with every other net held, and the wiring of every unchanged net is compared with release 1.1's before timing is repaired.
+     - ECO record: wiring comparison, clock report and rst_n hold after the ECO

@@ -289,7 +289,7 @@ rst_n is sampled by a register at the pin and carried to all nine dividers throu
 
 After rst_n is sampled low, every sample domain is in reset and tile_ready is low within 16 clk_smp cycles.
 
-While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While ready is 0, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. A transfer that the sample side has not answered when its reset asserts ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered before its reset ends normally, and an OKAY write then took place. A load request already sent to a channel is either completed in full or not at all.
+While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While ready is 0, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. For the load bridge, the sample reset asserts at the clk_smp edge at which the pin register samples rst_n low, and the sample side gives no answer after that edge. A transfer that the sample side has not answered by then ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered by then ends with that answer: OKAY, or ERROR where the target refused the access, and the read data of a read. An OKAY write then took place. Such a transfer ends within 40 clk_smp edges after rst_n is sampled low. A load request already sent to a channel is either completed in full or not at all.
 
 AHB reset
 ~~~~~~~~~

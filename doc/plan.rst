@@ -568,3 +568,38 @@ Throughput figure
 -----------------
 
 The testbench's workload run prints ``FIGURE channel_samples_per_smp_cycle N``, which the sign-off reads as the goal ``bench_channel_samples_per_smp_cycle`` with a minimum of 2.0. In its sustained window every generator of every channel plays back to back. The window lasts at least 1,024 clk_smp cycles, two full banks on each generator. For each channel, the samples at its DAC port that equal the reference model's are counted over the window and divided by the window's clk_smp cycles. The figure is the least of the four channels. A channel cannot exceed 2.0, so the goal allows no lost sample. The same run gives the activity for power.
+
+Load bridge across a sample reset
+---------------------------------
+
+Release 1.2 changes the sample side of the load bridge so that a transfer answered before a sample reset ends with that answer (Interface, section Sample reset). Release 1.1 cleared the acknowledge and the response fields on rst_seq. A write answered shortly before the reset could then end with ERROR, and a refused access or a read could end OKAY, with zero data, when the hclk side had already caught the acknowledge.
+
+The sample side now raises an answer only while the rst_n pin register shows no reset, so no answer is raised after clk_smp edge E0, the edge that samples rst_n low. An answer raised before E0 holds, with its error bit and read data, until the hclk side drops the request, through the sample reset too. ack_q, response_error_q and response_rdata_q no longer take the sample reset, and the request synchronizer on clk_seq has no reset, so the acknowledge falls two clk_seq edges after the request does. The sample side leaves its idle state only while it holds no answer, so a request that was answered before a reset is never carried out a second time after it.
+
+.. list-table:: Answer timing after rst_n is sampled low, in clk_smp edges
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - last clk_seq edge that can raise an answer
+     - E0
+   * - first hclk edge that samples it
+     - E0 to E7.5
+   * - answer out of the hclk synchronizer (two or three edges)
+     - E15 to E22.5 at the latest
+   * - hreadyout high, then sampled by the master
+     - E37.5 at the latest
+   * - rst_seq asserted
+     - E13 or E14
+   * - tile_ready low
+     - E15 or E16
+
+The answer register on clk_seq takes the pin register's output, a clk_smp register. At an edge where clk_seq rises together with clk_smp, the silicon captures the pin register's old value, so an answer can still rise at E0, and the bound below counts from there. Zero-delay simulation makes clk_seq a delta after clk_smp and stops answers one edge earlier, so no simulation shows an answer at E0.
+
+A pending transfer that ends OKAY therefore ends within 37.5 clk_smp edges of E0, and within 30 where the synchronizer resolves in two edges. The specification allows 40. Had answers been cut off at rst_seq, the last could rise at E12 and the same sum would reach about 50.
+
+tile_ready falls no earlier than 15 clk_smp edges (10 ns, two hclk periods) after the last answer can rise. The first hclk edge that can see tile_ready low therefore comes at least two hclk periods after the first that can see the answer. With any mix of two- and three-edge resolution, the answer leaves its synchronizer at least one hclk cycle before the low tile_ready leaves its own. The hclk side thus never refuses a request whose answer was raised before the reset, and its logic is unchanged.
+
+ack_q and the response fields change reset domain. They are cleared by the handshake, which an AHB reset starts by dropping the request, and no longer by the sample reset. Nothing crosses to hclk when the sample reset asserts, because these registers do not change then. After an AHB reset the request falls, and the acknowledge follows as in release 1.1. After power-up ack_q is unknown until the request synchronizer shows the hclk side's reset request, two clk_seq edges after hresetn, and the four-state reset check on the patched RTL and on the final netlist covers that. The directed load bridge test drives both resets against the answer and checks each outcome.
+
+A request that reaches the sample side between E0 and rst_seq may still be carried out, and it ends with ERROR, as the specification allows for an unanswered transfer. The hclk side refuses it at the latest about E46, and the sample side sees the request fall two clk_seq edges later, well within the 64 clk_smp cycles for which rst_n must stay low.
