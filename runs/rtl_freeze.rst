@@ -54,3 +54,32 @@ Utilization is counted as OpenROAD counts it, standard cells with taps and buffe
      - aspect 1.587
 
 The frozen partition outline is 91.584 x 241.92 um and the tile outline 425.088 x 267.84 um. The layouts of this pass still use the larger outline, so every figure in runs R2 and F1 comes from 93.312 x 246.24 um. Moving the flow settings (CHANNEL_WIDTH, CHANNEL_HEIGHT) to the frozen outline is the next layout change, with a new run of both levels, and is not yet done.
+
+Release 1.2 change
+------------------
+
+Release 1.1's RTL stays frozen as it is, and release 1.2 changes it only through the patch in eco/, which make applies to a copy (Design plan, section Load bridge across a sample reset). The reason for the change is a failing test: the directed load bridge test (eco-directed-release) on release 1.1's RTL ends with DIRECTED FAIL on every seed (1,971, 1,963 and 1,993 failed checks on seeds 1 to 3, 16,874 transfers and 4,169 sample resets a seed). Seed 1 shows every fault of the Interface chapter's rule, section Sample reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - transfers (seed 1)
+     - rst_n sampled low, in clk_smp edges after the answer
+   * - refused access (memory access rule, or table while a swap is armed) ends OKAY
+     - 263
+     - 1 to 15
+   * - read ends OKAY with data other than the answer's (zero)
+     - 132
+     - 1 to 15
+   * - answered write ends ERROR
+     - 1
+     - 1 to 15
+   * - answer raised after rst_n was sampled low, up to rst_seq
+     - 847
+     - 0 to -13
+   * - pending transfer ends OKAY more than 40 edges after rst_n is sampled low
+     - 64
+     - latest at 45 edges
+
+On the patched copy the same test passes on seeds 1 to 3, and its latest pending OKAY ends 37 clk_smp edges after rst_n is sampled low. The locked bench, the four-state reset check and the divider-phase simulation pass on the patched copy as well.
