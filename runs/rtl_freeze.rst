@@ -64,22 +64,16 @@ Release 1.1's RTL stays frozen as it is, and release 1.2 changes it only through
    :header-rows: 1
 
    * - fault
-     - transfers (seed 1)
-     - rst_n sampled low, in clk_smp edges after the answer
-   * - refused access (memory access rule, or table while a swap is armed) ends OKAY
+     - failed checks (seed 1)
+   * - refused access (memory access rule, or table while a swap is armed), answered ERROR before rst_n was sampled low, ends OKAY
      - 263
-     - 1 to 15
-   * - read ends OKAY with data other than the answer's (zero)
+   * - read answered before rst_n was sampled low ends OKAY with other data (zero)
      - 132
-     - 1 to 15
-   * - answered write ends ERROR
+   * - write answered before rst_n was sampled low ends ERROR
      - 1
-     - 1 to 15
-   * - answer raised after rst_n was sampled low, up to rst_seq
-     - 847
-     - 0 to -13
-   * - pending transfer ends OKAY more than 40 edges after rst_n is sampled low
+   * - answer raised after the edge that sampled rst_n low, up to rst_seq
+     - 867
+   * - pending transfer ends OKAY more than 40 clk_smp edges after rst_n is sampled low (latest 45)
      - 64
-     - latest at 45 edges
 
 On the patched copy the same test passes on seeds 1 to 3, and its latest pending OKAY ends 37 clk_smp edges after rst_n is sampled low. The locked bench, the four-state reset check and the divider-phase simulation pass on the patched copy as well.
