@@ -12,6 +12,7 @@ include tools/handoff.mk
 include scripts/handoff.mk
 include scripts/eco.mk
 include tools/eco_synth.mk
+include tools/eco.mk
 
 # function checks of sign-off on the sources
 bench-%:
@@ -77,7 +78,8 @@ CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xpr
   tile-place slack-tile-place tile-check slack-tile-cts slack-tile-route drc-tile-route equiv-tile-final \
   check-floorplan-case slvt-channel slvt-tile slvt-case \
   scan-flush scan-flush-fault scan-flush-mux-fault xprop-final divider-phase-final divider-phase-final-fault \
-  early-channel early-tile
+  early-channel early-tile \
+  eco-directed eco-directed-release eco-bench eco-xprop eco-divider-phase eco-synth eco-equiv eco-netlist eco-netlist-fault
 
 ci:
 	@passed=0; failed=0; \

@@ -34,8 +34,9 @@ eco-bench: $(ECO_SRC)/designs/tile.json
 # the change that takes release 1.1's routed netlist to the patched RTL's synthesis, checked by simulation
 ECO_RELEASE = $(BUILD)/tile/flow/results/asap7/tile/base
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-$(ECO_BUILD)/netlist/changes.json: $(ECO_RELEASE)/6_final.odb $(BUILD)/tile/synth/1_2_yosys.v \
-  $(ECO_BUILD)/tile/synth/1_2_yosys.v eco/netlist_patch.py
+# Release 1.1's files are read, never prerequisites, so that make never lays out release 1.1 again here.
+$(ECO_BUILD)/netlist/changes.json: $(ECO_BUILD)/tile/synth/1_2_yosys.v eco/netlist_patch.py
+	test -f $(ECO_RELEASE)/6_final.v -a -f $(ECO_RELEASE)/6_final.def -a -f $(BUILD)/tile/synth/1_2_yosys.v
 	mkdir -p $(@D)
 	python3 eco/netlist_patch.py --routed $(ECO_RELEASE)/6_final.v --def $(ECO_RELEASE)/6_final.def \
 	  --reference $(BUILD)/tile/synth/1_2_yosys.v --reference-registers $(BUILD)/tile/synth/registers.tsv \

@@ -7,12 +7,14 @@ design = "$build/eco/src/designs/tile.json"
 [vars]
 tree = "1"
 build = "build"
+# the ECO'd layout after timing repair; base is the layout before it
+eco = "repair"
 
 # the netlist of the patched copy, and the tile after the ECO on release 1.1's routed database
 [files]
 synth = "$build/eco/tile/synth/1_2_yosys.v"
-def = "$build/eco/tile/base/6_final.def"
-gds = "$build/eco/tile/base/6_final.gds"
+def = "$build/eco/tile/$eco/6_final.def"
+gds = "$build/eco/tile/$eco/6_final.gds"
 
 # the ECO keeps release 1.1's layout but for the new and removed cells and the nets that they touch
 [frozen]
