@@ -7,6 +7,8 @@ ECO_WORK = $(BUILD)/eco/layout_work
 ECO_LAYOUT = $(BUILD)/eco/tile/base
 ECO_REPAIRED_LAYOUT = $(BUILD)/eco/tile/repair
 ECO_THREADS = 8
+# longest wire of a new net without a repeater (um): an x1 gate drives about this far within the slew limit at SS
+ECO_REPEATER_LENGTH = 100
 # laypnr starts with an empty auto_path, so its scripts get tclsh's to find tcllib
 ECO_TCL_PATH := $(shell echo 'puts $$auto_path' | tclsh)
 # The router cures antennas with metal alone, since a diode would be a new cell that the splice does not take.
@@ -33,7 +35,13 @@ $(call eco_results,$(1))/eco_2_place.def: $(call eco_results,$(1))/eco_1_changes
 	$(call eco_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=eco_2_place \
 	  ECO_INPUT=$(abspath $$<) ECO_NEW_CELLS=$(abspath $(call eco_results,$(1))/eco_new_cells.txt) \
 	  ECO_OUTPUT=$(abspath $(call eco_results,$(1))/eco_2_place.odb) ECO_DEF=$(abspath $$@) \
-	  ECO_KEEP=$(abspath $(call eco_results,$(1))/eco_keep.txt) run
+	  ECO_KEEP=$(abspath $(call eco_results,$(1))/eco_keep.txt) ECO_REPEATER_LENGTH=$(ECO_REPEATER_LENGTH) \
+	  ECO_SDC=$(abspath constraints/tile_func.sdc) ECO_NETS=$(abspath $(call eco_results,$(1))/eco_nets.txt) \
+	  ECO_ROUTE_LIST=$(abspath $(call eco_results,$(1))/eco_route_nets.txt) \
+	  ECO_CHANGED_PRIOR=$(abspath $(call eco_results,$(1))/changed_prior.txt) \
+	  ECO_CELLS_PRIOR=$(abspath $(call eco_results,$(1))/cells_prior.txt) \
+	  ECO_CHANGED_LIST=$(abspath $(call eco_results,$(1))/changed_nets.txt) \
+	  ECO_CELL_LIST=$(abspath $(call eco_results,$(1))/eco_cells.txt) run
 	test -f $$@ -a -f $(call eco_results,$(1))/eco_keep.txt
 
 # Changed nets routed in a scratch session with every other net held. Its own violation report also counts the
@@ -41,14 +49,14 @@ $(call eco_results,$(1))/eco_2_place.def: $(call eco_results,$(1))/eco_1_changes
 $(call eco_results,$(1))/eco_3_route.def: $(call eco_results,$(1))/eco_2_place.def eco/route_held.tcl
 	rm -f $$@
 	$(call eco_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/eco/route_held.tcl RUN_LOG_NAME_STEM=eco_3_route \
-	  ECO_INPUT_DEF=$(abspath $$<) ECO_NETS=$(abspath $(call eco_results,$(1))/eco_nets.txt) \
+	  ECO_INPUT_DEF=$(abspath $$<) ECO_NETS=$(abspath $(call eco_results,$(1))/eco_route_nets.txt) \
 	  ECO_OUTPUT_DEF=$(abspath $$@) ECO_DRC_REPORT=$(abspath $(call eco_reports,$(1))/eco_3_route_drc.rpt) \
 	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" run
 	test -f $$@
 
 $(call eco_results,$(1))/eco_4_spliced.def: $(call eco_results,$(1))/eco_3_route.def eco/splice_routes.py
 	python3 eco/splice_routes.py --patched $(call eco_results,$(1))/eco_2_place.def --routed $$< \
-	  --nets $(call eco_results,$(1))/eco_nets.txt --out $$@
+	  --nets $(call eco_results,$(1))/eco_route_nets.txt --out $$@
 
 # Checks on the spliced layout, saved as the last routing stage with release 1.1's constraints. DRT-9801 tells of
 # new metal inside a clock net's non-default spacing, which the router's violation count leaves out.
@@ -86,9 +94,7 @@ $(2)/6_final.gds: $(call eco_results,$(1))/6_final.gds
 	cp $$< $$@
 endef
 
-# The change list is named by its full path, so that make takes it as it stands: its own rule would first build
-# release 1.1 again.
-$(call eco_results,base)/eco_1_changes.odb: $(abspath $(ECO_CHANGES)) eco/apply_changes.tcl
+$(call eco_results,base)/eco_1_changes.odb: $(ECO_CHANGES) eco/apply_changes.tcl
 	test -f $(ECO_START) -a -f $(ECO_START_SDC) -a -f $(call results,channel)/6_final.gds
 	mkdir -p $(call eco_results,base)
 	rm -f $@ $(call eco_results,base)/eco_nets.txt
@@ -97,8 +103,8 @@ $(call eco_results,base)/eco_1_changes.odb: $(abspath $(ECO_CHANGES)) eco/apply_
 	  ECO_NETS=$(abspath $(call eco_results,base)/eco_nets.txt) \
 	  ECO_NEW_CELLS=$(abspath $(call eco_results,base)/eco_new_cells.txt) run
 	test -f $@ -a -f $(call eco_results,base)/eco_nets.txt
-	cp $(call eco_results,base)/eco_nets.txt $(call eco_results,base)/changed_nets.txt
-	cp $(call eco_results,base)/eco_new_cells.txt $(call eco_results,base)/eco_cells.txt
+	cp $(call eco_results,base)/eco_nets.txt $(call eco_results,base)/changed_prior.txt
+	cp $(call eco_results,base)/eco_new_cells.txt $(call eco_results,base)/cells_prior.txt
 
 $(eval $(call eco_round,base))
 $(eval $(call eco_final,base,$(ECO_LAYOUT)))
@@ -106,42 +112,49 @@ $(eval $(call eco_final,base,$(ECO_LAYOUT)))
 .PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT)/6_final.gds
 
-# Timing repair on sign-off's parasitics of the ECO'd layout (SS.spef, FF.spef), one corner a session: setup and
-# hold at the slow corner, then hold at the fast one, each placed and routed as the change list was. The second
-# session times the nets that the first one changed without parasitics.
-ECO_PARASITICS ?= $(BUILD)/signoff/tile_eco/parasitics
-ECO_REPAIR_SDC = constraints/tile_func.sdc
+# Timing repair on sign-off's parasitics of the ECO'd layout (SS.spef, FF.spef), one corner and sign-off mode a
+# session, in the order of the flow's own sessions: the slow functional one repairs setup and hold, the others hold
+# alone. Each session's edits are placed and routed as the change list was. The sessions after the first extract
+# their own layout as sign-off does (eco/parasitics_corrected.tcl).
+ECO_PARASITICS ?= $(BUILD)/eco/signoff_base/parasitics
 # Repair leaves cells where they stand and leaves the clock trees alone. Hold repair pads only the ends that miss
 # the margin: padding the others took the wires off nets that it then left as they were.
 ECO_REPAIR_ARGS = -skip_cell_moves -skip_last_gasp -skip_placing_again
 ECO_HOLD_ARGS = -hold_missed_only
 eco_spef = $(ECO_PARASITICS)/$(if $(filter slow,$(1)),SS,FF).spef
 
-# eco_repair: corner, variant it starts from
+# eco_repair: corner, mode, variant it starts from
 define eco_repair
-$(call eco_results,repair_$(1))/eco_1_changes.odb: $(call eco_results,$(2))/5_route.odb eco/repair.tcl \
-  $(ECO_REPAIR_SDC) $(abspath $(call eco_spef,$(1)))
-	mkdir -p $(call eco_results,repair_$(1))
-	rm -f $$@ $(call eco_results,repair_$(1))/eco_nets.txt
-	$(call eco_orfs,repair_$(1)) CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_1_repair \
-	  ECO_INPUT=$(abspath $$<) ECO_SDC=$(abspath $(ECO_REPAIR_SDC)) ECO_SPEF=$(abspath $(call eco_spef,$(1))) \
-	  ECO_CHANGED=$(abspath $(call eco_results,$(2))/changed_nets.txt) \
-	  ECO_CELLS=$(abspath $(call eco_results,$(2))/eco_cells.txt) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
+$(call eco_results,repair_$(1)_$(2))/eco_1_changes.odb: $(call eco_results,$(3))/5_route.odb eco/repair.tcl \
+  eco/parasitics_corrected.tcl constraints/tile_$(2).sdc $(if $(filter base,$(3)),$(call eco_spef,$(1)))
+	mkdir -p $(call eco_results,repair_$(1)_$(2))
+	rm -f $$@ $(call eco_results,repair_$(1)_$(2))/eco_nets.txt
+	$(call eco_orfs,repair_$(1)_$(2)) CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_1_repair \
+	  ECO_INPUT=$(abspath $$<) ECO_SDC=$(abspath constraints/tile_$(2).sdc) \
+	  ECO_SPEF=$(if $(filter base,$(3)),$(abspath $(call eco_spef,$(1))),extract) \
+	  ECO_EXTRACTION_DIR=$(abspath $(call eco_results,repair_$(1)_$(2)))/extraction \
+	  ECO_SETUP=$(if $(filter slow_func,$(1)_$(2)),1,0) \
+	  ECO_CHANGED=$(abspath $(call eco_results,$(3))/changed_nets.txt) \
+	  ECO_CELLS=$(abspath $(call eco_results,$(3))/eco_cells.txt) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
 	  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
-	  ECO_OUTPUT=$(abspath $$@) ECO_NETS=$(abspath $(call eco_results,repair_$(1))/eco_nets.txt) \
-	  ECO_NEW_CELLS=$(abspath $(call eco_results,repair_$(1))/eco_new_cells.txt) run
-	test -f $$@ -a -f $(call eco_results,repair_$(1))/eco_nets.txt
-	cat $(call eco_results,$(2))/changed_nets.txt $(call eco_results,repair_$(1))/eco_nets.txt \
-	  > $(call eco_results,repair_$(1))/changed_nets.txt
-	cat $(call eco_results,$(2))/eco_cells.txt $(call eco_results,repair_$(1))/eco_new_cells.txt | sort -u \
-	  > $(call eco_results,repair_$(1))/eco_cells.txt
+	  ECO_OUTPUT=$(abspath $$@) ECO_NETS=$(abspath $(call eco_results,repair_$(1)_$(2))/eco_nets.txt) \
+	  ECO_NEW_CELLS=$(abspath $(call eco_results,repair_$(1)_$(2))/eco_new_cells.txt) run
+	test -f $$@ -a -f $(call eco_results,repair_$(1)_$(2))/eco_nets.txt
+	cat $(call eco_results,$(3))/changed_nets.txt $(call eco_results,repair_$(1)_$(2))/eco_nets.txt \
+	  > $(call eco_results,repair_$(1)_$(2))/changed_prior.txt
+	cat $(call eco_results,$(3))/eco_cells.txt $(call eco_results,repair_$(1)_$(2))/eco_new_cells.txt | sort -u \
+	  > $(call eco_results,repair_$(1)_$(2))/cells_prior.txt
 endef
 
-$(eval $(call eco_repair,slow,base))
-$(eval $(call eco_round,repair_slow))
-$(eval $(call eco_repair,fast,repair_slow))
-$(eval $(call eco_round,repair_fast))
-$(eval $(call eco_final,repair_fast,$(ECO_REPAIRED_LAYOUT)))
+$(eval $(call eco_repair,slow,func,base))
+$(eval $(call eco_round,repair_slow_func))
+$(eval $(call eco_repair,slow,shift,repair_slow_func))
+$(eval $(call eco_round,repair_slow_shift))
+$(eval $(call eco_repair,fast,func,repair_slow_shift))
+$(eval $(call eco_round,repair_fast_func))
+$(eval $(call eco_repair,fast,shift,repair_fast_func))
+$(eval $(call eco_round,repair_fast_shift))
+$(eval $(call eco_final,repair_fast_shift,$(ECO_REPAIRED_LAYOUT)))
 
 .PHONY: eco-repair
 eco-repair: $(ECO_REPAIRED_LAYOUT)/6_final.gds
