@@ -79,7 +79,7 @@ CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xpr
   check-floorplan-case slvt-channel slvt-tile slvt-case \
   scan-flush scan-flush-fault scan-flush-mux-fault xprop-final divider-phase-final divider-phase-final-fault \
   early-channel early-tile \
-  eco-directed eco-directed-release eco-bench eco-xprop eco-divider-phase eco-synth eco-equiv eco-netlist eco-netlist-fault
+  eco-directed eco-directed-release eco-bench eco-xprop eco-divider-phase eco-synth eco-equiv eco-netlist eco-netlist-fault eco-frozen-list
 
 ci:
 	@passed=0; failed=0; \
@@ -94,6 +94,7 @@ ci:
 # full sign-off of each level, the partition first, from layouts rebuilt to GDS
 signoff-channel: channel-gds
 signoff-tile: tile-gds signoff-channel
+signoff-tile_eco: eco-repair signoff-tile
 signoff-%:
 	signoff run signoff/$*.toml
 
@@ -102,9 +103,10 @@ SIGNOFF_OWN_CHECKS = scan-flush xprop-final divider-phase-final physical slvt-ch
   flat-timing clock-report
 
 # The utilization check also reads each level's placed DEF, which the layouts to GDS leave as a database only.
-signoff: signoff-channel signoff-tile channel-place tile-place
+# Release 1.2 follows release 1.1: the ECO on release 1.1's tile, the ECO'd tile's sign-off and the own checks on it.
+signoff: signoff-channel signoff-tile channel-place tile-place signoff-tile_eco
 	@failed=0; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS) eco-checks; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \

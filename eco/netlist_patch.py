@@ -687,7 +687,7 @@ def check_registers(analysis, rows, label):
 # edit
 
 class Patch:
-    def __init__(self, routed, patched, cells, routed_values, patched_values, protected_nets):
+    def __init__(self, routed, patched, cells, routed_values, patched_values, protected_nets, old_cone):
         self.routed = routed
         self.patched = patched
         self.cells = cells
@@ -717,7 +717,11 @@ class Patch:
             cell = routed.cell_of(driver[0])
             if signature in (0, MASK) and not (cell and cell.constant is not None):
                 continue
-            rank = (net in protected_nets, driver[0] == "port", routed.buffer_depth(net, depths), net)
+            # A net of the old logic lies beside the new logic, and the deepest such copy of a signal is the
+            # one nearest to it; any other copy, the unbuffered one first, may be far away.
+            depth = routed.buffer_depth(net, depths)
+            local = net in old_cone
+            rank = (net in protected_nets, driver[0] == "port", not local, -depth if local else depth, net)
             self.index[signature].append((rank, net))
         for candidates in self.index.values():
             candidates.sort()
@@ -1025,7 +1029,22 @@ def main():
           f"{len(changed)} changed")
 
     clock_nets, clock_instances = routed.clock_network()
-    patch = Patch(routed, patched, cells, routed_values, patched_values, clock_nets)
+    old_cone = set()
+    stack = []
+    for key in changed:
+        sink = routed.sinks[key]
+        if sink[0] != "port":
+            stack.append(routed.netlist.instances[sink[0]].pins.get(sink[1]))
+    while stack:
+        net = stack.pop()
+        if net is None or net in old_cone:
+            continue
+        old_cone.add(net)
+        driver = routed.drivers.get(net)
+        cell = routed.cell_of(driver[0]) if driver and driver[0] not in ("port", "constant") else None
+        if cell is not None and cell.kind == "logic":
+            stack.extend(routed.netlist.instances[driver[0]].pins.get(pin) for pin in cell.inputs)
+    patch = Patch(routed, patched, cells, routed_values, patched_values, clock_nets, old_cone)
     connects = []
     old_nets = []
     for key in changed:

@@ -179,43 +179,42 @@ proc free_site { master x y } {
   return [lrange $best 1 end]
 }
 
-# pins that pull a new cell: its loads, or its other neighbours where it has
-# no placed load; "wait" while a load is a new cell not yet placed
+# pins that pull a new cell: its placed loads and the placed drivers of its
+# inputs, so that a gate between distant registers lands between them; "wait"
+# while a load is a new cell not yet placed
 proc box_center { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
 proc pull_points { inst placed patient } {
-  set loads {}
-  set neighbours {}
+  set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
       continue
     }
+    set output [$iterm isOutputSignal]
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if { $other_inst eq $inst } {
         continue
       }
-      set load [expr { [$iterm isOutputSignal] && [$other isInputSignal] }]
+      if { $output ? ![$other isInputSignal] : ![$other isOutputSignal] } {
+        continue
+      }
       if { ![dict exists $placed [$other_inst getName]] } {
-        if { $load && $patient } {
+        if { $output && $patient } {
           return wait
         }
         continue
       }
-      set point [box_center [$other getBBox]]
-      lappend neighbours $point
-      if { $load } {
-        lappend loads $point
-      }
+      lappend points [box_center [$other getBBox]]
     }
     foreach bterm [$net getBTerms] {
-      lappend neighbours [box_center [$bterm getBBox]]
+      lappend points [box_center [$bterm getBBox]]
     }
   }
-  expr { [llength $loads] ? $loads : $neighbours }
+  return $points
 }
 
 # A new cell goes to the free site nearest the mean of the pins that pull it,
@@ -258,6 +257,105 @@ while { [llength $left] } {
   }
   set left $still
 }
+
+# Long wires of the new nets get repeaters, placed as the new cells were. Routed nets are not cut for length, and
+# a buffer that repair adds on a routed net goes beside its load, so this is done before the new nets are routed.
+if { $::env(ECO_REPEATER_LENGTH) > 0 } {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_sdc $::env(ECO_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set open_nets [dict create]
+  set file [open $::env(ECO_NETS)]
+  foreach line [split [read $file] \n] {
+    if { [string match "route *" $line] } {
+      dict set open_nets [string range $line 6 end] 1
+    }
+  }
+  close $file
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getName] ni $new_names && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if { ![dict exists $open_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(ECO_REPEATER_LENGTH)
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  set repeaters {}
+  set repeater_nets [dict create]
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] } {
+      continue
+    }
+    lappend repeaters $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set repeater_nets [$net getName] 1
+      }
+    }
+  }
+  foreach inst $repeaters {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    lassign [free_site $master $x $y] site_x site_y orient metal
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    dict set placed [$inst getName] 1
+    dict set site_metal [$inst getName] $metal
+    dict set aim [$inst getName] [expr { (abs($site_x - $x) + abs($site_y - $y)) / 1000.0 }]
+    lappend new_cells $inst
+    lappend new_names [$inst getName]
+  }
+  puts "eco: [llength $repeaters] repeaters on nets longer than $::env(ECO_REPEATER_LENGTH) um"
+
+  set repeater_lines [lmap name [dict keys $repeater_nets] {string cat "route " $name}]
+  set repeater_names [lmap inst $repeaters {$inst getName}]
+} else {
+  set repeater_lines {}
+  set repeater_names {}
+}
+
+# the nets to route and the round's lists of changed nets and cells, with the repeaters
+proc read_lines { path } {
+  set file [open $path]
+  set lines [lsearch -all -inline -not -exact [split [read $file] \n] ""]
+  close $file
+  return $lines
+}
+proc write_lines { path lines } {
+  set file [open $path w]
+  foreach line $lines {
+    puts $file $line
+  }
+  close $file
+}
+set route_lines [read_lines $::env(ECO_NETS)]
+write_lines $::env(ECO_ROUTE_LIST) [concat $route_lines [lmap line $repeater_lines \
+  {expr { $line in $route_lines ? [continue] : $line }}]]
+set changed_lines [read_lines $::env(ECO_CHANGED_PRIOR)]
+write_lines $::env(ECO_CHANGED_LIST) [concat $changed_lines [lmap line $repeater_lines \
+  {expr { $line in $changed_lines ? [continue] : $line }}]]
+write_lines $::env(ECO_CELL_LIST) [lsort -unique [concat [read_lines $::env(ECO_CELLS_PRIOR)] $repeater_names]]
 
 # legalised with the start cells locked
 foreach inst [$block getInsts] {

@@ -5,13 +5,21 @@ if { [llength $::env(CORNERS)] != 1 } {
 }
 set corner $::env(CORNERS)
 read_db $::env(ECO_INPUT)
+# the fill comes out so that new buffers find sites, and goes back when the edits are placed
+remove_fillers
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef -corner $corner $::env(ECO_SPEF)
+# The first session reads sign-off's parasitics of the ECO'd layout. A later one starts from a layout that the
+# sessions before it changed, and extracts it as sign-off does.
+if { $::env(ECO_SPEF) eq "extract" } {
+  source [file dirname [info script]]/parasitics_corrected.tcl
+} else {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 source $::env(HOOK_DIR)/report_timing.tcl
 
 proc read_lines { path } {
@@ -78,7 +86,7 @@ set stem $::env(RUN_LOG_NAME_STEM)
 set checks [expr { $corner eq "slow" ? "max slow min slow" : "min fast" }]
 puts "eco: $corner before"
 report_clock_slacks ${stem}_before $checks
-if { $corner eq "slow" } {
+if { $::env(ECO_SETUP) } {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose \
     {*}$::env(ECO_REPAIR_ARGS)

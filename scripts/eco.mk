@@ -67,3 +67,44 @@ eco-directed-release:
 	tools/eco_directed.sh . $(ECO_BUILD)/directed_release_1_1 expect-fail
 
 .PHONY: eco-directed eco-directed-release
+
+# own checks on the ECO'd tile, with release 1.1's channel; each runs, and the last line counts them
+ECO_FINAL ?= $(BUILD)/eco/tile/repair
+ECO_SIGNOFF_REPORT ?= $(BUILD)/signoff/tile_eco/report.json
+ECO_CHECK_VARS = GATE_TILE_NETLIST=$(ECO_FINAL)/6_final.v GATE_BUILD=$(ECO_BUILD)/gate_checks \
+  FLAT_TILE_NETLIST=$(ECO_FINAL)/6_final.v FLAT_TILE_SPEF=$(ECO_FINAL)/6_final.spef FLAT_BUILD=$(ECO_BUILD)/flat \
+  tile_FINAL_DEF=$(ECO_FINAL)/6_final.def TILE_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) \
+  FEEDBACK_LOG=$(dir $(ECO_SIGNOFF_REPORT))bench/run.test=feedback,seed=1.log PHYS_BUILD=$(ECO_BUILD)/phys \
+  ECO_CHECK=$(ECO_FINAL)
+ECO_OWN_CHECKS = eco-wiring scan-flush xprop-final divider-phase-final physical slvt-tile-eco flat-timing clock-report
+
+slvt-tile-eco:
+	python3 scripts/check_slvt.py --def $(ECO_FINAL)/6_final.def
+
+eco-checks:
+	@passed=0; failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "=== $$check (ECO'd tile)"; \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "ECO'd tile: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: slvt-tile-eco eco-checks
+
+# the frozen check's except list of sign-off tile_eco must name exactly the cells that the change list removes,
+# and the comparison must fail on a change list that removes one cell more
+eco-frozen-list: $(ECO_BUILD)/netlist/changes.json
+	python3 scripts/eco_frozen_except.py --changes $< --check
+	mkdir -p $(ECO_BUILD)/checks
+	python3 -c "import json; d = json.load(open('$<')); d['remove'].append('_0_'); json.dump(d, open('$(ECO_BUILD)/checks/changes_extra.json', 'w'))"
+	! python3 scripts/eco_frozen_except.py --changes $(ECO_BUILD)/checks/changes_extra.json --check > $(ECO_BUILD)/checks/frozen_list_fault.log
+	grep -q "^FAIL removed cell _0_ is not listed" $(ECO_BUILD)/checks/frozen_list_fault.log
+
+.PHONY: eco-frozen-list
+
+# sign-off's parasitics of the ECO'd layout before its timing repair, which the repair sessions read
+$(ECO_BUILD)/signoff_base/parasitics/SS.spef $(ECO_BUILD)/signoff_base/parasitics/FF.spef &: $(BUILD)/eco/tile/base/6_final.gds
+	signoff run signoff/tile_eco.toml -D eco=base --only parasitics --out $(ECO_BUILD)/signoff_base
+	test -f $(ECO_BUILD)/signoff_base/parasitics/SS.spef -a -f $(ECO_BUILD)/signoff_base/parasitics/FF.spef

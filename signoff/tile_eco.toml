@@ -20,7 +20,35 @@ gds = "$build/eco/tile/$eco/6_final.gds"
 [frozen]
 start = "$build/tile/flow/results/asap7/tile/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional change on a released tile: ports, pins, outline, clock tree and every placed cell stay as they are"
+reason = "a functional change on a released tile: ports, pins, outline, clock tree and every placed cell stay as they are, but for the cells that the change leaves without a load, which are removed"
+# the cells removed by the change list: the old logic of the 36 changed register inputs and its repair and hold
+# buffers (list written by scripts/eco_frozen_except.py --write, and held to the change list by make eco-frozen-list)
+except = [
+  "_4277_", "_4278_", "_4279_", "_4280_", "_4281_", "_4282_", "_4283_", "_4284_",
+  "_4285_", "_4286_", "_4287_", "_4288_", "_4289_", "_4290_", "_4291_", "_4292_",
+  "_4293_", "_4294_", "_4295_", "_4296_", "_4297_", "_4298_", "_4299_", "_4300_",
+  "_4301_", "_4302_", "_4303_", "_4304_", "_4305_", "_4306_", "_4307_", "_4308_",
+  "_4309_", "_4310_", "_4311_", "_4312_", "_4313_", "_4314_", "_4315_", "_4316_",
+  "_4317_", "_4318_", "_4319_", "_4320_", "_4321_", "_4322_", "_4323_", "_4324_",
+  "_4325_", "_4326_", "_4327_", "_4328_", "_4329_", "_4330_", "_4331_", "_4332_",
+  "_4333_", "_4334_", "_4335_", "_4336_", "_4337_", "_4338_", "_4339_", "_4340_",
+  "_4341_", "_4342_", "_4343_", "_4344_", "_4345_", "_4346_", "_4347_", "_4348_",
+  "_4349_", "_4350_", "_4351_", "_4352_", "_4353_", "_4354_", "_4355_", "_4356_",
+  "_4357_", "_4358_", "_4359_", "_4360_", "_4361_", "_4362_", "_4363_", "_4364_",
+  "_4365_", "_4366_", "_4367_", "_4368_", "_4369_", "_4370_", "_4371_", "_4372_",
+  "_4373_", "_4374_", "_4375_", "_4376_", "_4377_", "_4378_", "_4379_", "_4380_",
+  "_4381_", "_4382_", "_4383_", "_4384_", "_4385_", "_4386_", "_4387_", "_4388_",
+  "_4389_", "_4390_", "_4391_", "_4392_", "_4393_", "_4394_", "_4395_", "_4396_",
+  "_4397_", "_4398_", "_4399_", "_4400_", "_4401_", "_4402_", "_4403_", "_4404_",
+  "_4405_", "_4406_", "_4407_", "_4408_", "_4409_", "_4410_", "_4411_", "_4412_",
+  "_4413_", "_4414_", "_4415_", "_4416_", "_4417_", "_4663_", "_4666_", "_5631_",
+  "_5632_", "_5633_", "_5634_", "_5677_", "_5680_", "hold3675", "load_slew4186", "load_slew4272",
+  "load_slew4275", "load_slew4276", "load_slew4277", "load_slew4278", "load_slew4279", "load_slew4280", "rebuffer2010", "rebuffer2025",
+  "rebuffer2028", "rebuffer2030", "rebuffer2031", "rebuffer2034", "rebuffer2036", "rebuffer2038", "rebuffer2040", "rebuffer2042",
+  "rebuffer2044", "rebuffer2046", "rebuffer2048", "rebuffer2050", "rebuffer2052", "rebuffer2054", "rebuffer2056", "rebuffer2058",
+  "rebuffer2060", "rebuffer2062", "rebuffer2064", "rebuffer2066", "rebuffer2068", "rebuffer2070", "rebuffer2072", "rebuffer2074",
+  "rebuffer2076", "rebuffer2078", "rebuffer2486", "remap2543", "remap2545", "remap2546",
+]
 
 [[macro]]
 name = "fakeram_256x64"
