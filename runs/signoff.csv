@@ -29,3 +29,18 @@ tile,setup_slack_ns,0.096131
 tile,synth_cells,3255
 tile,timed_endpoints,6904
 tile,wire_length_um,173962
+tile_eco,bench_channel_samples_per_smp_cycle,2
+tile_eco,bench_feedback_latency_cycles,16
+tile_eco,cell_area_um2,939.987
+tile_eco,core_area_um2,113626
+tile_eco,die_area_um2,113856
+tile_eco,excepted_endpoints,1568
+tile_eco,exceptions,12
+tile_eco,hold_slack_ns,0.007758
+tile_eco,max_delays_ns,11.333
+tile_eco,period_ns,0.666666
+tile_eco,power_mw,143.267
+tile_eco,setup_slack_ns,0.04474
+tile_eco,synth_cells,3260
+tile_eco,timed_endpoints,6904
+tile_eco,wire_length_um,187572

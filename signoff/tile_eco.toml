@@ -195,3 +195,20 @@ fails = "bench"
 patch = "tests/cases/run_status_wrong_address.patch"
 build = "make eco-src"
 fails = "bench"
+
+# the ECO's own targets, from the plan's estimate (Design plan, section Load bridge across a sample reset)
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
