@@ -180,3 +180,42 @@ eco-wiring-fault:
 	  test $$? -eq 1 || { cat $(ECO_WORK)/checks/hclk_moved.log; exit 1; }
 	grep "^FAIL clock net hclk: wiring (1 elements lost, 1 new)" $(ECO_WORK)/checks/hclk_moved.log
 	test $$(grep -c "^FAIL" $(ECO_WORK)/checks/hclk_moved.log) -eq 1
+
+# hand-off views of the ECO'd tile
+# Made as the release tile's are (partition_views), on the repaired variant: one corner a session from the final
+# stage's constraints without set_driving_cell, tools/view_timing.tcl read in each session and found in its log, the
+# channel's typical view on the typical session's command line, and pin windows cut with the tile's M7 pattern left
+# open. Release 1.1's channel views are read, never prerequisites.
+ECO_VIEW_VARIANT = repair_fast_shift
+ECO_VIEW_THREADS = 6
+eco_view_results = $(call eco_results,$(ECO_VIEW_VARIANT))
+eco_view_log = $(call eco_logs,$(ECO_VIEW_VARIANT))/generate_abstract.log
+eco_view_session = $(call eco_orfs,$(ECO_VIEW_VARIANT)) NUM_CORES=$(ECO_VIEW_THREADS) ABSTRACT_SOURCE=6_final_view \
+  $(VIEW_TIMING) CORNERS=$(1)
+eco_view_read = grep -q '^source .*/tools/view_timing.tcl' $(eco_view_log)
+
+$(ECO_TILE_VIEWS)/gittern_tile_fast.lib: $(call eco_results,$(ECO_VIEW_VARIANT))/6_final.odb \
+  scripts/abstract_pin_windows.py tools/view_timing.tcl
+	test -f $(CHANNEL_VIEWS)/awg_channel_typical.lib
+	cp $< $(eco_view_results)/6_final_view.odb
+	grep -q set_driving_cell $(eco_view_results)/6_final.sdc
+	sed '/set_driving_cell/d' $(eco_view_results)/6_final.sdc > $(eco_view_results)/6_final_view.sdc
+	! grep -q set_driving_cell $(eco_view_results)/6_final_view.sdc
+	cp $(eco_view_results)/6_final.spef $(eco_view_results)/6_final_view.spef
+	rm -f $(foreach corner,slow typical fast,$(eco_view_results)/gittern_tile_$(corner).lib)
+	$(call eco_view_session,slow) do-generate_abstract
+	$(eco_view_read)
+	$(call eco_view_session,typical) \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(abspath $(CHANNEL_VIEWS)/awg_channel_typical.lib)' \
+	  do-generate_abstract
+	grep -q 'read_liberty -corner typical .*/awg_channel_typical.lib' $(eco_view_log)
+	$(eco_view_read)
+	$(call eco_view_session,fast) do-generate_abstract
+	$(eco_view_read)
+	mkdir -p $(@D)
+	python3 scripts/abstract_pin_windows.py --lef $(eco_view_results)/gittern_tile.lef --out $(@D)/gittern_tile.lef \
+	  --margin 0.15 $(foreach stripes,$(tile_KEEP_FREE),--keep-free $(stripes))
+	cp $(foreach corner,slow typical fast,$(eco_view_results)/gittern_tile_$(corner).lib) $(@D)
+
+.PHONY: eco-views
+eco-views: $(ECO_TILE_VIEWS)/gittern_tile_fast.lib
