@@ -602,6 +602,8 @@ tile_ready falls no earlier than 15 clk_smp edges (10 ns, two hclk periods) afte
 
 ack_q and the response fields change reset domain. They are cleared by the handshake, which an AHB reset starts by dropping the request, and no longer by the sample reset. Nothing crosses to hclk when the sample reset asserts, because these registers do not change then. After an AHB reset the request falls, and the acknowledge follows as in release 1.1. After power-up ack_q is unknown until the request synchronizer shows the hclk side's reset request, two clk_seq edges after hresetn, and the four-state reset check on the patched RTL and on the final netlist covers that. The directed load bridge test drives both resets against the answer and checks each outcome.
 
+The rst_n pin register hangs on the reset chain at its written offset, about 256 ps ahead of the sequencer tree at SS, so the new path from it into the bridge's 34 answer registers is a crossing pair far beyond the 120 ps that the plan allows between clk_smp and divided registers. Sign-off times it at every corner. A cut-off register at the clk_smp mean would be a new sink on the clock tree, which the ECO keeps as release 1.1 built it, so the pair stays an open item of release 1.2.
+
 A request that reaches the sample side between E0 and rst_seq may still be carried out, and it ends with ERROR, as the specification allows for an unanswered transfer. The hclk side refuses it at the latest about E46, and the sample side sees the request fall two clk_seq edges later, well within the 64 clk_smp cycles for which rst_n must stay low.
 
 The change is made as an ECO on release 1.1's routed tile. Release 1.1's routed netlist and the patched RTL's synthesis differ in 36 register inputs: ack_q, response_error_q, response_rdata_q, one state bit and the first stage of the request synchronizer. Copying their input logic, with every signal that the routed netlist already carries taken from the net of the old logic beside it, adds 161 gates and leaves 190 cells of old logic and its buffers without a load. The new data path runs 150 to 200 um from the channels' read data registers in the middle of the top to the response registers in the west column, so its 32 data bits and the selects that reach all 33 response registers need one or two repeaters each at 100 um, about 130 in all, and timing repair adds at most 100 more. The plan therefore allows 400 added cells and 1,000 rerouted nets (the change list's 655 nets and two for each added buffer), with no start cell moved or resized. These are the goals of the ECO's sign-off.
