@@ -296,3 +296,23 @@ Each run that decided something has a record beside this table. ``signoff.csv`` 
      - 0 (DRC deck)
      - 22,107 and 113,626 (core)
      - Release 1.1: reset chain and hand-off Liberty
+   * - E1
+     - tile (ECO)
+     - release 1.2's ECO on R10's final tile database in the development build: change list, placement, held-net routing, repair sessions, whole sign-off tile_eco, own checks and hand-off check of the ECO'd tile
+     - tile 44.7 (func, SS)
+     - 0
+     - tile 7.8 (func, SS)
+     - not applicable
+     - 0 (router and DRC deck)
+     - 113,626 (core)
+     - Release 1.2: load bridge ECO on release 1.1's tile
+   * - R11, F11
+     - channel, tile, tile (ECO)
+     - ``make signoff`` on a clean checkout of @REL@ (release 1.2): release 1.1 rebuilt, the ECO applied, sign-off of the channel, the tile and the ECO'd tile, own checks; then ``signoff run --release`` on the channel and the ECO'd tile
+     - channel 27.3, ECO'd tile 44.7 (func, SS)
+     - 0
+     - channel 8.7 (FF), ECO'd tile 7.8 (func, SS)
+     - not read
+     - 0 (DRC deck)
+     - 22,107 and 113,626 (core)
+     - Release 1.2: load bridge ECO on release 1.1's tile

@@ -298,3 +298,12 @@ $(ECO_HANDOFF_CHECK)/liberty_%.txt: $(ECO_HANDOFF_CHECK)/timing/flat_%.tsv $(ECO
 	  HANDOFF_VIEW_TABLES=$(ECO_HANDOFF_CHECK)/timing
 	$(handoff_compare) --corner $* --flat $< --view $(ECO_HANDOFF_CHECK)/timing/view_$*.tsv --report $@.part
 	mv $@.part $@
+
+# picture of the ECO's area: the north band with the ECO's cells, the removed cells and the start cells
+eco-picture:
+	mkdir -p $(ECO_BUILD)/pictures
+	python3 scripts/eco_picture.py --before $(ECO_RELEASE)/6_final.def --after $(ECO_FINAL)/6_final.def \
+	  --cells $(ECO_FINAL)/eco_cells.txt --lefs $(tile_LAYOUT_LEFS) --area 0 215 300 267.84 --scale 5 \
+	  --out $(ECO_BUILD)/pictures/eco_area.png
+
+.PHONY: eco-picture
