@@ -308,7 +308,7 @@ Each run that decided something has a record beside this table. ``signoff.csv`` 
      - Release 1.2: load bridge ECO on release 1.1's tile
    * - R11, F11
      - channel, tile, tile (ECO)
-     - ``make signoff`` on a clean checkout of @REL@ (release 1.2): release 1.1 rebuilt, the ECO applied, sign-off of the channel, the tile and the ECO'd tile, own checks; then ``signoff run --release`` on the channel and the ECO'd tile
+     - ``make signoff`` on a clean checkout of 2ac6f63 (release 1.2): release 1.1 rebuilt, the ECO applied, sign-off of the channel, the tile and the ECO'd tile, own checks; then ``signoff run --release`` on the channel and the ECO'd tile
      - channel 27.3, ECO'd tile 44.7 (func, SS)
      - 0
      - channel 8.7 (FF), ECO'd tile 7.8 (func, SS)
