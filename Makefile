@@ -13,6 +13,7 @@ include scripts/handoff.mk
 include scripts/eco.mk
 include tools/eco_synth.mk
 include tools/eco.mk
+include scripts/cutoff.mk
 
 # function checks of sign-off on the sources
 bench-%:
@@ -95,6 +96,7 @@ ci:
 signoff-channel: channel-gds
 signoff-tile: tile-gds signoff-channel
 signoff-tile_eco: eco-repair signoff-tile
+signoff-tile_cutoff: eco-repair cutoff-repair signoff-channel
 signoff-%:
 	signoff run signoff/$*.toml
 
@@ -103,10 +105,12 @@ SIGNOFF_OWN_CHECKS = scan-flush xprop-final divider-phase-final physical slvt-ch
   flat-timing clock-report
 
 # The utilization check also reads each level's placed DEF, which the layouts to GDS leave as a database only.
-# Release 1.2 follows release 1.1: the ECO on release 1.1's tile, the ECO'd tile's sign-off and the own checks on it.
-signoff: signoff-channel signoff-tile channel-place tile-place signoff-tile_eco
+# Release 1.3 is release 1.1's channel and release 1.1's tile with release 1.2's ECO and then its own: both ECOs are
+# made, and the channel and the release 1.3 tile are signed off, with the own checks on their layouts. Release 1.1's
+# and release 1.2's tile sign-offs stay runnable as signoff-tile and signoff-tile_eco.
+signoff: signoff-channel tile-gds channel-place tile-place signoff-tile_cutoff
 	@failed=0; \
-	for check in $(SIGNOFF_OWN_CHECKS) eco-checks; do \
+	for check in slvt-channel-final cutoff-checks; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
 	done; \

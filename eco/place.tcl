@@ -224,7 +224,14 @@ set patient 1
 while { [llength $left] } {
   set still {}
   foreach inst $left {
-    set points [pull_points $inst $placed $patient]
+    # With ECO_PLACE_AT_OWN set, a cell that repair left placed (resized, or a buffer that it put on its net) is
+    # aimed at where it stands, so that a chain of repeaters keeps its spacing.
+    if { [info exists ::env(ECO_PLACE_AT_OWN)] && $::env(ECO_PLACE_AT_OWN)
+         && [$inst getPlacementStatus] in {PLACED FIRM} } {
+      set points [list [box_center [$inst getBBox]]]
+    } else {
+      set points [pull_points $inst $placed $patient]
+    }
     if { $points eq "wait" || ![llength $points] } {
       lappend still $inst
       continue
