@@ -193,3 +193,53 @@ Release 1.1 broke the rule of the Interface chapter, section Sample reset, for a
      - serious
      - Only the changed nets are routed, with every other net held, and the wiring of every unchanged net is compared with release 1.1's before timing is repaired.
      - ECO record: wiring comparison, clock report and rst_n hold after the ECO
+
+Load bridge cut-off (release 1.3)
+---------------------------------
+
+Release 1.3 moves the load bridge's cut-off to close the crossing pairs that release 1.2 left open (case 26). Its plan (Design plan, section Load bridge across a sample reset) was reviewed by one reader who had no part in it and was given the requirements, the plan's sections on reset alignment, skew, the sample reset and the load bridge, and release 1.2's patch and record. The reader worked cases through it, and the plan was fixed before the ECO. The findings C1 to C6 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 26
+     - Release 1.2 stops answers at the rst_n pin register, which hangs on the reset chain 256.4 ps ahead of the 34 answer registers at SS, so these crossing pairs miss the plan's 120 ps.
+     - serious
+     - Answers are cut off at r1, the second register of the rst_n pipeline, which stands on the sample tree 98.6 to 102.9 ps ahead of the answer registers at SS. No register is added.
+     - clock report (``clock-report``) with its hop list (``FLAT_HOPS``) and its failing case; the open item of release 1.2 is removed from the pending list
+   * - C1
+     - With the cut-off at r1 the last answer rises at E1 and tile_ready falls 14 or 15 edges later, less than two hclk periods. With hclk rising just before E1 and every 7.5 edges after, an answer first sampled near E8.5 that needs three synchronizer edges and a low ready first sampled near E16 that needs two leave on the same edge. Release 1.2's hclk side then answers and refuses at once, and because the transfer's error is the refusal or the response's error, an answered OKAY ends with ERROR. Zero-delay simulation stops that answer one clk_seq edge earlier and never shows the case.
+     - serious
+     - The hclk side takes an answer that leaves its synchronizer in the same cycle as the low ready rather than refusing it, and the plan proves that an answer never leaves later. The directed test models the coincident clk_seq and clk_smp edge.
+     - ``cutoff-directed``, with the coincident edge modelled
+   * - C2
+     - New clk_smp registers between the pin register and the sequencer tree must cover 256.4 ps less a 120 ps crossing in hops of at most 60 ps, so three are needed and the last answer moves to E3. A kept OKAY can then end 40.5 edges after rst_n is sampled low, while release 1.2's directed test reports about half an edge less than the worst case and fails only above 40, so it would pass.
+     - serious
+     - The options table counts every hop at its bound and gives each option's sum. Option C (new clk_smp registers) misses 40. The directed test models the coincident edge, so it reaches the worst case.
+     - options table (Design plan, section Load bridge across a sample reset); ``cutoff-directed``
+   * - C3
+     - A hop from the pin register to a new clk_smp register hung on a chain level is neither a crossing pair, nor a step of the reset chain, nor inside the clock-generation nets, so the clock report would pass a hop of 136 ps.
+     - serious
+     - The clock report lists every hop of the cut-off path in data order with its bound and fails on a hop over it.
+     - ``clock-report`` with ``FLAT_HOPS`` and its failing case
+   * - C4
+     - At worst five hclk periods follow the answer. The 40-edge bound then limits the hclk period to about 5.33 ns for release 1.2's cut-off, and the tile_ready ordering to about 5.0 ns, while release 1.2's two surviving mutants would show only above about 6.3 ns, where the design itself ends near 47 edges. A slower hclk cannot catch them.
+     - serious
+     - The Interface chapter states the supported hclk range, 192.3 to 200 MHz (5.0 to 5.2 ns), from the 40-edge bound and the constraints' period. The directed test runs at both ends of the range, and a mutant that survives is listed with the range as its reason.
+     - ``cutoff-directed`` at 5.0 and 5.2 ns; ``cutoff-mutants``
+   * - C5
+     - The plan's FF hold check looked at a hop whose capture clock is early, where hold is easy. The cut-off path's hops capture late, by up to 120 ps into the answer registers, and need 170 to 190 ps of early data delay at the plan's margins. Sign-off also reads the top's sequencer tree 13 to 18 ps later at FF than the flow does.
+     - serious
+     - The FF hold look, in both modes, goes to the late-capture hop r1 to the answer registers with its least data delay.
+     - the ECO's repair sessions at FF in func and shift; sign-off ``tile_cutoff`` hold
+   * - C6
+     - Sign-off counts the rst_n budget from the mean of the top's own clk_smp registers, which are only the reset chain and the rst_n pipeline. New clk_smp registers for the cut-off shift that mean, and with it the pin register's place in the port window (18.2 ps before the mean in a window of 33.3 ps) and the hold of rst_n at SS (+7.8 ps).
+     - serious
+     - The options table gives each option's effect on the top's clk_smp mean, and the chosen option adds no register. The release 1.3 record gives the pin register's place against the mean.
+     - sign-off ``tile_cutoff`` clocks and slack; release 1.3 record

@@ -77,7 +77,7 @@ Tile ports
      - 1
      -
      - west
-     - AHB clock, 200 MHz, asynchronous to clk_smp
+     - AHB clock, 192.3 to 200 MHz, asynchronous to clk_smp
    * - hresetn
      - in
      - 1
@@ -289,7 +289,7 @@ rst_n is sampled by a register at the pin and carried to all nine dividers throu
 
 After rst_n is sampled low, every sample domain is in reset and tile_ready is low within 16 clk_smp cycles.
 
-While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While ready is 0, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. For the load bridge, the sample reset asserts at the clk_smp edge at which the pin register samples rst_n low, and the sample side gives no answer after that edge. A transfer that the sample side has not answered by then ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered by then ends with that answer: OKAY, or ERROR where the target refused the access, and the read data of a read. An OKAY write then took place. Such a transfer ends within 40 clk_smp edges after rst_n is sampled low. A load request already sent to a channel is either completed in full or not at all.
+While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While ready is 0, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. For the load bridge, the sample reset asserts at the clk_smp edge at which the pin register samples rst_n low, and the sample side gives no answer after the clk_smp edge that follows it. An answer raised at a clk_seq edge up to and including that next clk_smp edge is kept, and none is raised at a later edge. A transfer that the sample side has not answered by then ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered by then ends with that answer: OKAY, or ERROR where the target refused the access, and the read data of a read. An OKAY write then took place. Such a transfer ends within 40 clk_smp edges after rst_n is sampled low. A load request already sent to a channel is either completed in full or not at all.
 
 AHB reset
 ~~~~~~~~~
@@ -304,6 +304,8 @@ The slave takes a transfer when hsel, hready and htrans[1] are high. Every trans
 A transfer gets a two-cycle ERROR response (hreadyout low with hresp high, then both high) when hsize is not 2 (a 32-bit word), when haddr[1:0] is not 0, when the address is not mapped, when it writes a read-only register, or when its target refuses it. Otherwise it gets OKAY.
 
 Transfers to the ID register take one wait state. Errors that the address alone decides (size, alignment, unmapped addresses, including those inside a channel window, and writes to read-only registers) are answered at once. Every other transfer crosses to clk_seq through the load bridge, and hreadyout stays low until the answer has returned. Writes are never posted. Such a transfer takes about 8 hclk cycles.
+
+The load bridge supports hclk from 192.3 to 200 MHz (period 5.0 to 5.2 ns). The constraints time every hclk path at 200 MHz, and at 5.2 ns a kept transfer, which ends at worst five hclk periods after its answer, still ends within the 40 clk_smp edges of section Sample reset. Below 192.3 MHz the load bridge does not keep that bound.
 
 Address map
 ~~~~~~~~~~~

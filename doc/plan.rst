@@ -572,38 +572,90 @@ The testbench's workload run prints ``FIGURE channel_samples_per_smp_cycle N``, 
 Load bridge across a sample reset
 ---------------------------------
 
-Release 1.2 changes the sample side of the load bridge so that a transfer answered before a sample reset ends with that answer (Interface, section Sample reset). Release 1.1 cleared the acknowledge and the response fields on rst_seq. A write answered shortly before the reset could then end with ERROR, and a refused access or a read could end OKAY, with zero data, when the hclk side had already caught the acknowledge.
+The sample side of the load bridge keeps an answer across a sample reset, so a transfer answered before the reset ends with that answer (Interface, section Sample reset). In this section E0 is the clk_smp edge at which the pin register r0 samples rst_n low. From release 1.3 the sample side raises an answer only while r1, the second register of the rst_n pipeline (``u_clocks.pin_reset_q[1]``), shows no reset, so no answer is raised after E1. An answer raised up to E1 holds, with its error bit and read data, until the hclk side drops the request, through the sample reset too. ack_q, response_error_q and response_rdata_q do not take the sample reset, and the request synchronizer on clk_seq has no reset, so the acknowledge falls two clk_seq edges after the request does. The sample side leaves its idle state only while it holds no answer, so a request that was answered before a reset is never carried out a second time after it.
 
-The sample side now raises an answer only while the rst_n pin register shows no reset, so no answer is raised after clk_smp edge E0, the edge that samples rst_n low. An answer raised before E0 holds, with its error bit and read data, until the hclk side drops the request, through the sample reset too. ack_q, response_error_q and response_rdata_q no longer take the sample reset, and the request synchronizer on clk_seq has no reset, so the acknowledge falls two clk_seq edges after the request does. The sample side leaves its idle state only while it holds no answer, so a request that was answered before a reset is never carried out a second time after it.
+Release 1.1 cleared the acknowledge and the response fields on rst_seq, so a write answered shortly before the reset could end with ERROR, and a refused access or a read could end OKAY with zero data. Release 1.2 kept the answer and cut it off at r0, at E0. r0 hangs on the reset chain at its written offset, 256.4 ps ahead of the bridge's 34 answer registers at SS (200.7 ps at TT, 171.9 ps at FF, run E1), so these crossing pairs missed the plan's bound of 120 ps and stayed an open item of release 1.2.
+
+A cut-off must meet four bounds. A kept OKAY must end within 40 clk_smp edges of E0, every hop from the cut-off register to the answer registers must keep the plan's clock bounds (60 ps for a step between clk_smp registers, as on the reset chain, and 120 ps at the crossing into clk_seq), the last answer must leave its synchronizer no later than the low tile_ready, and the top's clk_smp mean, from which sign-off counts the rst_n budget, must keep the pin register inside its port window. The figures are those of release 1.2's clock report (run E1) at SS unless a corner is named. At the top r0 lies at 489.8 ps from the tile pin, r1 and r2 at 643.3 to 644.1 ps, the answer registers at 742.7 to 746.2 ps and the top's clk_seq sinks at 726.8 to 751.8 ps. The chain levels L4 and L5 lie at 555.5 and 610.8 ps. The 40-edge sum is taken at the constraints' hclk period of 5.0 ns, and release 1.2's cut-off at E0 gives 37.5 edges.
+
+.. list-table:: Cut-off options
+   :header-rows: 1
+   :widths: 16 14 28 16 18 8
+
+   * - option
+     - added edges, sum
+     - *d* and hops
+     - tile_ready ordering
+     - top's clk_smp mean
+     - scan and reset
+   * - A: r1 as cut-off, hclk rule
+     - +1, 38.5 (hclk period up to 5.2 ns)
+     - r1 to the answer registers 98.6 to 102.9 ps (SS), 73.8 to 81.7 ps (TT), 60.0 to 70.1 ps (FF)
+     - 14 edges (9.33 ns), a tie taken by the hclk rule
+     - unchanged
+     - unchanged
+   * - B: r2 (rst_sync) as cut-off, hclk rule
+     - +2, 39.5 (hclk period up to 5.07 ns)
+     - as A
+     - 13 edges (8.67 ns), a tie taken by the hclk rule
+     - unchanged
+     - unchanged
+   * - C: three new clk_smp registers between r0 and the sequencer tree
+     - +3, 40.5 (misses 40)
+     - n1 by 549.8 ps on a leaf of its own (L4 is 65.7 ps after r0), n2 by 609.8 ps, n3 at 626.2 to 669.8 ps, then at most 120 ps to the answer registers
+     - holds with the hclk rule (last answer at E3)
+     - three new sinks move the mean of 14 registers from about 508 to about 525 ps, which puts r0 about 35 ps before it, outside the 33.3 ps window, and moves rst_n's hold at SS (+7.8 ps)
+     - a scan decision for each new register
+   * - D: new clk_seq registers early on the sequencer tree
+     - +4 to +6, 41.5 to 43.5 (misses 40)
+     - the first by 609.8 ps for a 120 ps crossing from r0, then 136 ps to the answer registers, over the 60 ps step, so a second and third are needed
+     - holds with the hclk rule (last answer at E4 to E6)
+     - unchanged, with new sinks on early branches of the sequencer tree
+     - a scan decision for each new register
+   * - E: hreadyout one hclk period after the acknowledge leaves its synchronizer
+     - −7.5, 33 with C
+     - as the cut-off that it is paired with
+     - as its cut-off
+     - as its cut-off
+     - as its cut-off
+
+Option A is chosen. It meets every bound, adds no register and keeps the AHB slave's wait states, and of the options that do so it leaves the most margin (38.5 edges against 40, hclk periods up to 5.2 ns). B meets every bound too, but its 39.5 edges leave half an edge and limit hclk to 5.07 ns. C misses the 40-edge bound and takes the pin register out of its port window, and D misses the 40-edge bound by more. E would make room for C, but it needs a combinational path from a synchronizer output to the hreadyout port, or a rework of the AHB slave's wait states and of its output budget, which A makes unnecessary.
 
 .. list-table:: Answer timing after rst_n is sampled low, in clk_smp edges
    :header-rows: 1
 
    * - event
      - edge
+     - term at its worst
    * - last clk_seq edge that can raise an answer
-     - E0
+     - E1
+     - cut-off, 1 edge
    * - first hclk edge that samples it
-     - E0 to E7.5
-   * - answer out of the hclk synchronizer (two or three edges)
-     - E15 to E22.5 at the latest
+     - E1 to E8.5
+     - one hclk period
+   * - answer out of the hclk synchronizer (two or three hclk edges)
+     - E23.5 at the latest
+     - two hclk periods
    * - hreadyout high, then sampled by the master
-     - E37.5 at the latest
+     - E38.5 at the latest
+     - two hclk periods
    * - rst_seq asserted
      - E13 or E14
+     -
    * - tile_ready low
      - E15 or E16
+     -
 
-The answer register on clk_seq takes the pin register's output, a clk_smp register. At an edge where clk_seq rises together with clk_smp, the silicon captures the pin register's old value, so an answer can still rise at E0, and the bound below counts from there. Zero-delay simulation makes clk_seq a delta after clk_smp and stops answers one edge earlier, so no simulation shows an answer at E0.
+The answer registers take r1, a clk_smp register, and the path is hold-timed. At an edge where clk_seq rises together with clk_smp, the silicon captures the old value of r1, so an answer can still rise at E1, and the sum counts from there. Zero-delay simulation makes clk_seq a delta after clk_smp, so at that phase it stops answers one clk_seq edge earlier (E−1) and never shows the answer at E1. The directed test therefore models the coincident edge.
 
-A pending transfer that ends OKAY therefore ends within 37.5 clk_smp edges of E0, and within 30 where the synchronizer resolves in two edges. The specification allows 40. Had answers been cut off at rst_seq, the last could rise at E12 and the same sum would reach about 50.
+With clk_smp period T and hclk period P, a kept OKAY ends at worst 1 + 5P/T clk_smp edges after E0, which is 38.5 at 5.0 ns. The specification's 40 edges hold up to P = 39T/5 = 5.2 ns. Every hclk path is signed off at the constraints' 5.0 ns, so the load bridge supports hclk periods from 5.0 to 5.2 ns, 192.3 to 200 MHz (Interface, section AHB-Lite slave). Release 1.2's cut-off at E0 allowed up to 5.33 ns.
 
-tile_ready falls no earlier than 15 clk_smp edges (10 ns, two hclk periods) after the last answer can rise. The first hclk edge that can see tile_ready low therefore comes at least two hclk periods after the first that can see the answer. With any mix of two- and three-edge resolution, the answer leaves its synchronizer at least one hclk cycle before the low tile_ready leaves its own. The hclk side thus never refuses a request whose answer was raised before the reset, and its logic is unchanged.
+tile_ready falls at E15 or E16, at least 14 clk_smp edges (9.33 ns) after the last answer. That is more than one hclk period, so the first hclk edge that can see tile_ready low comes at least one hclk period after the first that can see the answer. Each synchronizer resolves in two or three hclk edges, so the low tile_ready leaves its synchronizer no earlier than the answer leaves its own. Both leave on the same edge only when the answer takes three edges and tile_ready two, and an answer can never leave later. The hclk side takes an answer that leaves its synchronizer in the same cycle as the low ready and does not refuse it (``refuse = transfer_request & sample_refused & ~answer``, with ``answer = request_q & ack_sync``). Without that rule the transfer's error, which is the refusal or the response's error, would end an answered OKAY with ERROR on that edge. Release 1.2 needed no rule, because its 15 edges covered two hclk periods at 5.0 ns. The ordering alone would allow hclk periods up to 9.33 ns.
 
-ack_q and the response fields change reset domain. They are cleared by the handshake, which an AHB reset starts by dropping the request, and no longer by the sample reset. Nothing crosses to hclk when the sample reset asserts, because these registers do not change then. After an AHB reset the request falls, and the acknowledge follows as in release 1.1. After power-up ack_q is unknown until the request synchronizer shows the hclk side's reset request, two clk_seq edges after hresetn, and the four-state reset check on the patched RTL and on the final netlist covers that. The directed load bridge test drives both resets against the answer and checks each outcome.
+No register is added. r1 stands on the sample tree, so *d* from r1 to the answer registers is 98.6 to 102.9 ps at SS, 73.8 to 81.7 ps at TT and 60.0 to 70.1 ps at FF (run E1), within 120 ps, and the clock report lists this hop with its bound. No clock net gains a sink, the top's clk_smp mean and the pin register's place in sign-off's port window are unchanged, and nothing changes in the scan chains. The hop captures up to 102.9 ps late at SS, so its hold is checked at FF in both modes with its least data delay.
 
-The rst_n pin register hangs on the reset chain at its written offset, about 256 ps ahead of the sequencer tree at SS, so the new path from it into the bridge's 34 answer registers is a crossing pair far beyond the 120 ps that the plan allows between clk_smp and divided registers. Sign-off times it at every corner. A cut-off register at the clk_smp mean would be a new sink on the clock tree, which the ECO keeps as release 1.1 built it, so the pair stays an open item of release 1.2.
+ack_q and the response fields are cleared by the handshake, which an AHB reset starts by dropping the request, and not by the sample reset. Nothing crosses to hclk when the sample reset asserts, because these registers do not change then. After an AHB reset the request falls, and the acknowledge follows. After power-up ack_q is unknown until the request synchronizer shows the hclk side's reset request, two clk_seq edges after hresetn, and the four-state reset check on the patched RTL and on the final netlist covers that. The directed load bridge test drives both resets against the answer and checks each outcome.
 
-A request that reaches the sample side between E0 and rst_seq may still be carried out, and it ends with ERROR, as the specification allows for an unanswered transfer. The hclk side refuses it at the latest about E46, and the sample side sees the request fall two clk_seq edges later, well within the 64 clk_smp cycles for which rst_n must stay low.
+A request that reaches the sample side between E1 and rst_seq may still be carried out, and it ends with ERROR, as the specification allows for an unanswered transfer. The hclk side refuses it at the latest about E46, and the sample side sees the request fall two clk_seq edges later, well within the 64 clk_smp cycles for which rst_n must stay low.
 
-The change is made as an ECO on release 1.1's routed tile. Release 1.1's routed netlist and the patched RTL's synthesis differ in 36 register inputs: ack_q, response_error_q, response_rdata_q, one state bit and the first stage of the request synchronizer. Copying their input logic, with every signal that the routed netlist already carries taken from the net of the old logic beside it, adds 161 gates and leaves 190 cells of old logic and its buffers without a load. The new data path runs 150 to 200 um from the channels' read data registers in the middle of the top to the response registers in the west column, so its 32 data bits and the selects that reach all 33 response registers need one or two repeaters each at 100 um, about 130 in all, and timing repair adds at most 100 more. The plan therefore allows 400 added cells and 1,000 rerouted nets (the change list's 655 nets and two for each added buffer), with no start cell moved or resized. These are the goals of the ECO's sign-off.
+Release 1.3 is made as an ECO on release 1.2's final tile. Release 1.2's routed netlist and the patched RTL's synthesis differ in 69 register inputs: the 34 answer registers, whose enable now comes from r1, and 35 of the AHB slave's response registers (rdata_q[31:0], resp_q, ready_q and error_tail_q), whose inputs take the transfer's error. The change list adds 87 gates, removes 98 cells (the old logic with release 1.2's repeaters and hold buffers on the old cut-off path) and changes 319 nets. The cut-off net runs about 250 um from r1 in the south-west corner to the answer logic and needs two or three repeaters at 100 um, and timing repair may add some cells. The plan therefore allows 250 added cells and 700 rerouted nets (the change list's 319 and two for each repeater or buffer added to them, with margin), with no start cell moved or resized. These are the goals of the ECO's sign-off configuration (tile_cutoff).
