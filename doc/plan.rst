@@ -604,7 +604,7 @@ A cut-off must meet four bounds. A kept OKAY must end within 40 clk_smp edges of
      - +3, 40.5 (misses 40)
      - n1 by 549.8 ps on a leaf of its own (L4 is 65.7 ps after r0), n2 by 609.8 ps, n3 at 626.2 to 669.8 ps, then at most 120 ps to the answer registers
      - holds with the hclk rule (last answer at E3)
-     - three new sinks move the mean of 14 registers from about 508 to about 525 ps, which puts r0 about 35 ps before it, outside the 33.3 ps window, and moves rst_n's hold at SS (+7.8 ps)
+     - sign-off's mean of the top's 14 clk_smp registers, 511.1 ps with r0 18.2 ps before it, moves to about 527 ps with three new sinks at about 550, 610 and 650 ps, which puts r0 about 35 ps before it, outside the 33.3 ps window, and moves rst_n's hold at SS (+7.8 ps)
      - a scan decision for each new register
    * - D: new clk_seq registers early on the sequencer tree
      - +4 to +6, 41.5 to 43.5 (misses 40)
