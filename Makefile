@@ -80,7 +80,8 @@ CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xpr
   check-floorplan-case slvt-channel slvt-tile slvt-case \
   scan-flush scan-flush-fault scan-flush-mux-fault xprop-final divider-phase-final divider-phase-final-fault \
   early-channel early-tile \
-  eco-directed eco-directed-release eco-bench eco-xprop eco-divider-phase eco-synth eco-equiv eco-netlist eco-netlist-fault eco-frozen-list
+  eco-directed eco-directed-release eco-bench eco-xprop eco-divider-phase eco-synth eco-equiv eco-netlist eco-netlist-fault eco-frozen-list \
+  cutoff-directed cutoff-directed-release cutoff-bench cutoff-xprop cutoff-divider-phase cutoff-synth cutoff-equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -116,7 +117,16 @@ signoff: signoff-channel tile-gds channel-place tile-place signoff-tile_cutoff
 	done; \
 	test $$failed -eq 0
 
+# release 1.1's own checks on its final layouts, which release 1.3's make signoff no longer runs
+own-checks-release-1-1:
+	@failed=0; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
 slvt-%-final: %-final
 	python3 scripts/check_slvt.py --def $(BUILD)/$*/flow/results/asap7/$*/base/6_final.def
 
-.PHONY: all bench early place ci signoff divider-phase divider-phase-fault
+.PHONY: all bench early place ci signoff divider-phase divider-phase-fault own-checks-release-1-1

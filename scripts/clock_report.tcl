@@ -335,8 +335,218 @@ foreach partition [lsort [dict keys $chain_steps]] {
 puts $text ""
 close $table
 
+# Register hops that a release lists, in data order, from the file that FLAT_HOPS names. A crossing hop is held to
+# the crossing bound on |d| and a hop within one domain to the reset step bound, d being capture less launch
+# arrival. A pattern that matches no register, or a pair without a timed data path, fails the report so that a
+# list left from an older layout never passes.
+set hop_list [expr { [info exists ::env(FLAT_HOPS)] ? $::env(FLAT_HOPS) : "" }]
+set hop_bounds [dict create crossing $skew_crossing step $skew_step]
+set hop_count 0
+set worst_hop 0.0
+file delete -force ${prefix}_hops.csv
+
+proc hop_rows { path } {
+  if { ![file readable $path] } {
+    failure "hop list $path does not exist"
+    return {}
+  }
+  set handle [open $path]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  if { [lindex $lines 0] != "from\tto\tkind\tnote" } {
+    failure "hop list $path does not begin with the header from, to, kind, note"
+    return {}
+  }
+  set rows {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    lassign $fields from to kind note
+    set to [regexp -all -inline {\S+} $to]
+    if { [llength $fields] != 4 || ![regexp {^\S+$} $from] || [llength $to] == 0 \
+        || ![dict exists $::hop_bounds $kind] || [string trim $note] == "" } {
+      failure "hop list $path line $number not understood: $line"
+      continue
+    }
+    lappend rows [list $from $to $kind [string trim $note]]
+  }
+  if { [llength $rows] == 0 } {
+    failure "hop list $path has no rows"
+  }
+  return $rows
+}
+
+# A pattern names registers as the RTL does: the synthesis suffix ($_DFF_P_ and the like) is dropped, brackets
+# are literal and * stands for any characters.
+proc hop_registers { pattern } {
+  set expression "^[string map {* .*} [regsub -all {[][\\.^$+?(){}|]} $pattern {\\&}]]\$"
+  set found {}
+  foreach name [lsort [dict keys $::register_pins]] {
+    if { [regexp $expression $name] } {
+      lappend found {*}[dict get $::register_pins $name]
+    }
+  }
+  return $found
+}
+
+proc hop_clock { pin } {
+  set found {}
+  foreach clock [get_property $pin clocks] {
+    if { [domain_of [get_name $clock]] != "" } {
+      lappend found [get_name $clock]
+    }
+  }
+  if { [llength $found] != 1 } {
+    failure "hop register [get_full_name $pin] has [llength $found] functional clocks ([join $found {, }]), one expected"
+    return ""
+  }
+  return [lindex $found 0]
+}
+
+if { $hop_list == "" } {
+  puts $text "Register hops: no hop list was given (FLAT_HOPS), so no hop is checked"
+  puts $text ""
+} else {
+  set register_pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict lappend register_pins [regsub {\$.*$} [get_full_name [$pin instance]] {}] $pin
+  }
+
+  set hops [open ${prefix}_hops.csv w]
+  puts $hops "corner,row,kind,launch_pin,launch_clock,launch_ps,capture_pin,capture_clock,capture_ps,difference_ps,limit_ps,status"
+  puts $text "Register hops of the hop list $hop_list in data order (d = capture less launch register arrival;"
+  puts $text "bound on |d| of [format %.0f $skew_crossing] ps for a crossing, [format %.0f $skew_step] ps for a step within one domain)"
+  puts $text [format "  %-4s %-9s %6s %8s %8s %6s  %s" row kind pairs "d min" "d max" bound status]
+  set row 0
+  foreach entry [hop_rows $hop_list] {
+    incr row
+    lassign $entry from_pattern to_patterns kind note
+    set bound [dict get $hop_bounds $kind]
+    set launches [hop_registers $from_pattern]
+    set unmatched [expr { [llength $launches] ? {} : [list $from_pattern] }]
+    set captures {}
+    foreach pattern $to_patterns {
+      set matched [hop_registers $pattern]
+      if { [llength $matched] == 0 } {
+        lappend unmatched $pattern
+      }
+      lappend captures {*}$matched
+    }
+    foreach pattern $unmatched {
+      failure "hop row $row: $pattern matches no register"
+    }
+
+    # Capture registers reached from each launch register are copied out before any arrival is taken.
+    set reached [dict create]
+    if { [llength $captures] > 0 } {
+      set capture_cells [lmap pin $captures { $pin instance }]
+      foreach launch $launches {
+        set ends [find_timing_paths -path_delay max -from $launch -to $capture_cells -group_path_count 1000000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach end $ends {
+          dict set reached "[get_full_name $launch] [get_full_name [[get_property $end endpoint] instance]]" 1
+        }
+      }
+    }
+
+    set pairs {}
+    set pathless {}
+    set foreign {}
+    set capture_clocks [lmap capture $captures { hop_clock $capture }]
+    foreach launch $launches {
+      set launch_clock [hop_clock $launch]
+      foreach capture $captures capture_clock $capture_clocks {
+        if { ![dict exists $reached "[get_full_name $launch] [get_full_name [$capture instance]]"] } {
+          lappend pathless "[get_full_name $launch] -> [get_full_name $capture]"
+          puts $hops [join [list $corner $row $kind [get_full_name $launch] $launch_clock "" [get_full_name $capture] \
+            $capture_clock "" "" $bound "no path"] ,]
+          continue
+        }
+        if { $launch_clock == "" || $capture_clock == "" } {
+          continue
+        }
+        set launch_domain [domain_of $launch_clock]
+        set capture_domain [domain_of $capture_clock]
+        set crossing [expr { $launch_domain != "hclk" && $capture_domain != "hclk" \
+          && ($launch_domain == "clk_smp") != ($capture_domain == "clk_smp") }]
+        if { ($kind == "crossing" && !$crossing) || ($kind == "step" && $launch_domain != $capture_domain) } {
+          lappend foreign "[get_full_name $launch] ($launch_clock) -> [get_full_name $capture] ($capture_clock)"
+          continue
+        }
+        set launch_time [arrival $launch $launch_clock]
+        set capture_time [arrival $capture $capture_clock]
+        set difference [expr { $capture_time - $launch_time }]
+        set status [expr { abs($difference) <= $bound ? "pass" : "fail" }]
+        lappend pairs [list $difference [get_full_name $launch] $launch_clock $launch_time [get_full_name $capture] \
+          $capture_clock $capture_time $status]
+        puts $hops [join [list $corner $row $kind [get_full_name $launch] $launch_clock [format %.1f $launch_time] \
+          [get_full_name $capture] $capture_clock [format %.1f $capture_time] [format %.1f $difference] $bound $status] ,]
+      }
+    }
+
+    set differences [lmap pair $pairs { lindex $pair 0 }]
+    set broken [llength [lsearch -all -index end $pairs fail]]
+    set problems {}
+    if { [llength $unmatched] > 0 } {
+      lappend problems "[llength $unmatched] patterns unmatched"
+    }
+    if { [llength $pathless] > 0 } {
+      lappend problems "[llength $pathless] pairs without a data path"
+    }
+    if { [llength $foreign] > 0 } {
+      lappend problems "[llength $foreign] pairs not of this kind"
+    }
+    if { $broken > 0 } {
+      lappend problems "$broken pairs beyond the bound"
+    }
+    puts $text [format "  %-4d %-9s %6d %8s %8s %6.0f  %s" $row $kind [llength $pairs] \
+      [expr { [llength $pairs] ? [format %.1f [tcl::mathfunc::min {*}$differences]] : "-" }] \
+      [expr { [llength $pairs] ? [format %.1f [tcl::mathfunc::max {*}$differences]] : "-" }] \
+      $bound [expr { [llength $problems] ? "FAIL ([join $problems {, }])" : "pass" }]]
+    puts $text "       $from_pattern -> [join $to_patterns { }]"
+    puts $text "       $note"
+    set ranked [lsort -real -decreasing -index 0 [lmap pair $pairs { list [expr { abs([lindex $pair 0]) }] $pair }]]
+    if { [llength $ranked] > 4 } {
+      set ranked [lrange $ranked 0 0]
+      puts $text "       worst of [llength $pairs] pairs"
+    }
+    foreach item $ranked {
+      lassign [lindex $item 1] difference launch launch_clock launch_time capture capture_clock capture_time status
+      puts $text [format "       %8.1f  %s (%s %.1f) -> %s (%s %.1f)" $difference $launch $launch_clock $launch_time \
+        $capture $capture_clock $capture_time]
+    }
+    foreach pair [lrange $pathless 0 3] {
+      puts $text "       no data path  $pair"
+    }
+    foreach pair [lrange $foreign 0 3] {
+      puts $text "       not a $kind  $pair"
+    }
+
+    if { [llength $pathless] > 0 } {
+      failure "hop row $row: [llength $pathless] of [expr { [llength $launches] * [llength $captures] }] pairs without a timed data path, such as [lindex $pathless 0]"
+    }
+    if { [llength $foreign] > 0 } {
+      failure "hop row $row: [llength $foreign] pairs are not a $kind, such as [lindex $foreign 0]"
+    }
+    if { $broken > 0 } {
+      failure [format "hop row %d %s: %d pairs beyond %.0f ps, d from %.1f to %.1f ps" $row $kind $broken $bound \
+        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    }
+    incr hop_count [llength $pairs]
+    foreach difference $differences {
+      set worst_hop [expr { max($worst_hop, abs($difference)) }]
+    }
+  }
+  close $hops
+  puts $text ""
+}
+
 set summary [format "clocks %s: partition skew %.1f ps (%s %s), tile skew %.1f ps (%s), %d crossing pairs |d| up to %.1f ps, reset steps up to %.1f ps, insertion %s" \
   $corner {*}$worst_partition {*}$worst_tile $pair_count $worst_crossing $worst_step [join $insertion {, }]]
+if { $hop_list != "" } {
+  append summary [format ", %d hop pairs |d| up to %.1f ps" $hop_count $worst_hop]
+}
 if { $development } {
   append summary ", DEVELOPMENT (no tile parasitics)"
 }

@@ -116,7 +116,13 @@ CUTOFF_CHECK_VARS = $(cutoff_vars) $(cutoff_layout_vars) ECO_FINAL=$(CUTOFF_FINA
   ECO_SIGNOFF_REPORT=$(BUILD)/signoff/tile_cutoff/report.json FLAT_HOPS=eco/cutoff_hops.tsv
 
 cutoff-checks:
-	$(cutoff_make) eco-checks $(CUTOFF_CHECK_VARS)
+	@failed=0; \
+	$(cutoff_make) eco-checks $(CUTOFF_CHECK_VARS) || failed=1; \
+	echo "=== clock-report-hops-fault (release 1.3 tile)"; \
+	$(cutoff_make) clock-report-hops-fault FLAT_TILE_NETLIST=$(CUTOFF_FINAL)/6_final.v \
+	  FLAT_TILE_SPEF=$(CUTOFF_FINAL)/6_final.spef FLAT_BUILD=$(CUTOFF_BUILD)/flat_hops_fault \
+	  FLAT_HOPS=eco/cutoff_hops.tsv || { failed=1; echo "FAILED: clock-report-hops-fault"; }; \
+	test $$failed -eq 0
 
 # hand-off views of the release 1.3 tile beside release 1.1's channel, and their checks
 cutoff-handoff cutoff-handoff-check:

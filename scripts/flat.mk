@@ -39,7 +39,7 @@ define flat_session
 	test $$status -eq 0 && grep -Eq '^(flat|clocks) .*: PASS$$' $(3)
 endef
 
-.PHONY: flat-timing clock-report flat-timing-fault clock-report-fault
+.PHONY: flat-timing clock-report flat-timing-fault clock-report-fault clock-report-hops-fault
 .PHONY: flat-timing-dev clock-report-dev flat-timing-fault-dev clock-report-fault-dev
 
 # setup and hold of the flat tile, one session for each mode and corner; every session runs
@@ -60,9 +60,12 @@ clock-report:
 	cat $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_BUILD)/clocks/$(corner).txt) > $(FLAT_BUILD)/clocks/clock_report.txt; \
 	test $$failed -eq 0
 
+# a release's register hops, checked when FLAT_HOPS names its list (eco/cutoff_hops.tsv for release 1.3)
+FLAT_HOPS ?=
+
 clock-report-%:
 	$(call flat_session,$*,scripts/clock_report.tcl,$(FLAT_BUILD)/clocks/$*.log,\
-	  FLAT_SDC=$(flat_sdc_func) FLAT_REPORT=$(FLAT_BUILD)/clocks/$*)
+	  FLAT_SDC=$(flat_sdc_func) FLAT_REPORT=$(FLAT_BUILD)/clocks/$* FLAT_HOPS=$(FLAT_HOPS))
 
 # Bad cases, each must fail for its own reason: a DAC output budget cut from 930 ps to 2600 ps, and the first
 # clock buffer in the partition that drives flip-flops delayed by a chain of six hold buffers.
@@ -83,6 +86,24 @@ clock-report-fault:
 	! $(flat_make) clock-report-slow FLAT_CHANNEL_NETLIST=$(FLAT_BUILD)/fault/channel.v \
 	  FLAT_BUILD=$(FLAT_BUILD)/fault
 	grep -q '^FAIL skew u_channel_0 ' $(FLAT_BUILD)/fault/clocks/slow.log
+
+# Release 1.3's cut-off register moved onto the clock net of the rst_n pin register, which the reset chain clocks
+# about 154 ps earlier at SS, in copies of the tile netlist and SPEF. The hop row must fail on its bound, and
+# nothing else may fail but the crossing pairs, which count the moved register too.
+HOPS_FAULT_LIST ?= eco/cutoff_hops.tsv
+HOPS_FAULT_MOVED ?= u_clocks.pin_reset_q[1]
+HOPS_FAULT_ONTO ?= u_clocks.pin_reset_q[0]
+
+clock-report-hops-fault:
+	mkdir -p $(FLAT_BUILD)/hops_fault
+	python3 scripts/move_clock_pin.py --netlist $(FLAT_TILE_NETLIST) --spef $(subst {corner},slow,$(FLAT_TILE_SPEF)) \
+	  --register '$(HOPS_FAULT_MOVED)' --onto '$(HOPS_FAULT_ONTO)' \
+	  --out-netlist $(FLAT_BUILD)/hops_fault/tile.v --out-spef $(FLAT_BUILD)/hops_fault/tile.spef
+	! $(flat_make) clock-report-slow FLAT_TILE_NETLIST=$(FLAT_BUILD)/hops_fault/tile.v \
+	  FLAT_TILE_SPEF=$(FLAT_BUILD)/hops_fault/tile.spef FLAT_HOPS=$(HOPS_FAULT_LIST) FLAT_BUILD=$(FLAT_BUILD)/hops_fault
+	grep -Eq '^FAIL hop row [0-9]+ [a-z]+: [0-9]+ pairs beyond ' $(FLAT_BUILD)/hops_fault/clocks/slow.log
+	! grep '^FAIL' $(FLAT_BUILD)/hops_fault/clocks/slow.log \
+	  | grep -Ev '^FAIL (hop row [0-9]+ [a-z]+: [0-9]+ pairs beyond |crossing top clk_smp>)'
 
 $(addsuffix -dev,flat-timing clock-report flat-timing-fault clock-report-fault):
 	$(flat_make) $(@:-dev=) $(FLAT_DEV)
