@@ -130,4 +130,13 @@ cutoff-handoff cutoff-handoff-check:
 
 .PHONY: cutoff-checks cutoff-handoff cutoff-handoff-check
 
+# picture of the cut-off path from the rst_n pin through r0 and r1 to the answer registers, over the new layout
+cutoff-picture:
+	mkdir -p $(CUTOFF_BUILD)/pictures
+	$(or $(PYTHON_EXE),python3) scripts/cutoff_picture.py --def $(CUTOFF_FINAL)/6_final.def \
+	  --start-def $(CUTOFF_START)/6_final.def --cells $(CUTOFF_FINAL)/eco_cells.txt \
+	  --nets $(CUTOFF_FINAL)/changed_nets.txt --lefs $(tile_LAYOUT_LEFS) --out $(CUTOFF_BUILD)/pictures/cutoff_path.png
+
+.PHONY: cutoff-picture
+
 endif
