@@ -11,6 +11,8 @@ mkdir -p "$2"
 out=$(cd "$2" && pwd)
 threads=${ECO_DIRECTED_THREADS:-4}
 seeds=${ECO_DIRECTED_SEEDS:-1 2 3}
+periods=${ECO_DIRECTED_HCLK:-5.0 5.2}
+plusargs=${ECO_DIRECTED_PLUSARGS:-}
 limit=${ECO_DIRECTED_TIMEOUT:-400}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 groups=(asap7sc7p5t_SIMPLE_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_AO_RVT_TT_201020
@@ -23,6 +25,7 @@ list=$out/files.f
 python3 - "$design" "$src" "$root" "$list" <<'EOF'
 import json
 import pathlib
+import re
 import sys
 
 design_path, src, root, list_path = (pathlib.Path(arg) for arg in sys.argv[1:])
@@ -47,6 +50,21 @@ for name in design["files"]:
         files.append(located(name))
 if replaced != 1:
     sys.exit(f"eco_directed: {design_path} lists sync_2ff.sv {replaced} times, expected once")
+
+# the tile's net that carries the answer cut-off into the bridge, if the release has one
+sources = {pathlib.Path(path).name: pathlib.Path(path).read_text() for path in files}
+for name in ("load_bridge.sv", "load_bridge_seq.sv", "gittern_tile.sv"):
+    if name not in sources:
+        sys.exit(f"eco_directed: {design_path} lists no {name}")
+defines = []
+if re.search(r"\breset_early\b", sources["load_bridge_seq.sv"]):
+    bridge_port = re.findall(r"\.reset_early\s*\(\s*(\w+)\s*\)", sources["load_bridge.sv"])
+    tile_net = set()
+    if len(bridge_port) == 1:
+        tile_net = set(re.findall(rf"\.{bridge_port[0]}\s*\(\s*(\w+)\s*\)", sources["gittern_tile.sv"]))
+    if len(tile_net) != 1:
+        sys.exit("eco_directed: the tile's net into the bridge's reset_early is not found")
+    defines.append(f"+define+CUTOFF={tile_net.pop()}")
 models = [located(name) for name in design.get("bench", {}).get("files", [])
           if pathlib.Path(name).name.startswith("fakeram_")]
 if not models:
@@ -55,38 +73,54 @@ if not models:
 if not models:
     sys.exit("eco_directed: no memory models")
 files += models + [str(root / "eco/tests/load_bridge_reset_tb.sv")]
-list_path.write_text("\n".join(files) + "\n")
+list_path.write_text("\n".join(defines + files) + "\n")
 EOF
 for group in "${groups[@]}"; do
   [ -f "$stdcell/$group.v" ] || { echo "eco_directed: missing kit model $stdcell/$group.v"; exit 1; }
   echo "-v $stdcell/$group.v" >> "$list"
 done
-echo "eco_directed: $(grep -c . "$list") files from $design, mode $mode, seeds $seeds"
+echo "eco_directed: $(grep -c '^/' "$list") files from $design, $(grep '^+define' "$list" || echo 'no cut-off net'), mode $mode, hclk $periods ns, seeds $seeds"
 
+# In expect-fail mode every run must finish with a verdict, and at least one must fail its checks.
+runs=0
+passed=0
 failed=0
-for seed in $seeds; do
-  log=$out/run_$seed.log
-  status=0
-  start=$(date +%s)
-  timeout "$limit" poppy sim -f "$list" --top load_bridge_reset_tb --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" -nospecify --cache "$out/cache" "+seed=$seed" > "$log" 2>&1 || status=$?
-  seconds=$(( $(date +%s) - start ))
-  verdict=$(grep -E '^DIRECTED (PASS|FAIL [0-9]+|ERROR [0-9]+)$' "$log" | tail -n 1 || true)
-  grep -E '^(transfers checked|latest OKAY|synchronizer)' "$log" | sed "s/^/seed $seed: /" || true
-  grep -E '^FAIL ' "$log" | head -n 8 | sed "s/^/seed $seed: /" || true
-  grep -E '^(faults|failures of) ' "$log" | sed "s/^/seed $seed: /" || true
-  echo "seed $seed: ${verdict:-no verdict} (exit $status, $seconds s), log $log"
-  if ! grep -q '^transfers checked ' "$log"; then
-    echo "eco_directed: seed $seed did not complete"
-    failed=1
-  elif [ "$mode" = pass ]; then
-    [ "$status" -eq 0 ] && [ "$verdict" = "DIRECTED PASS" ] || failed=1
-  else
-    [ "$status" -ne 0 ] && [[ "$verdict" =~ ^DIRECTED\ FAIL\ [0-9]+$ ]] || failed=1
-  fi
+incomplete=0
+for period in $periods; do
+  for seed in $seeds; do
+    run="hclk $period ns seed $seed"
+    log=$out/run_${period}_$seed.log
+    status=0
+    start=$(date +%s)
+    timeout "$limit" poppy sim -f "$list" --top load_bridge_reset_tb --seed "$seed" --threads "$threads" \
+      --build-threads "$threads" -nospecify --cache "$out/cache" "+seed=$seed" "+hclk_period=$period" $plusargs \
+      > "$log" 2>&1 || status=$?
+    seconds=$(( $(date +%s) - start ))
+    verdict=$(grep -E '^DIRECTED (PASS|FAIL [0-9]+|ERROR [0-9]+)$' "$log" | tail -n 1 || true)
+    grep -E '^(transfers checked|latest OKAY|hclk period|answer and low ready|tile_ready fell|synchronizer|stopped)' "$log" | sed "s/^/$run: /" || true
+    grep -E '^(FAIL|BENCH ERROR) ' "$log" | head -n 8 | sed "s/^/$run: /" || true
+    grep -E '^(faults|failures of) ' "$log" | sed "s/^/$run: /" || true
+    echo "$run: ${verdict:-no verdict} (exit $status, $seconds s), log $log"
+    runs=$((runs + 1))
+    if ! grep -q '^transfers checked ' "$log" || [ -z "$verdict" ]; then
+      echo "eco_directed: $run did not complete$([ "$status" -eq 124 ] && echo " (time-out after $limit s)")"
+      incomplete=$((incomplete + 1))
+    elif [ "$status" -eq 0 ] && [ "$verdict" = "DIRECTED PASS" ]; then
+      passed=$((passed + 1))
+    elif [ "$status" -ne 0 ] && [[ "$verdict" =~ ^DIRECTED\ FAIL\ [0-9]+$ ]]; then
+      failed=$((failed + 1))
+    else
+      echo "eco_directed: $run could not run its cases"
+      incomplete=$((incomplete + 1))
+    fi
+  done
 done
-if [ "$failed" -ne 0 ]; then
+echo "eco_directed: $runs runs, $passed passed, $failed failed, $incomplete without a verdict"
+if [ "$mode" = pass ] && [ "$runs" -gt 0 ] && [ "$passed" -eq "$runs" ]; then
+  echo "eco_directed: PASS ($mode)"
+elif [ "$mode" = expect-fail ] && [ "$incomplete" -eq 0 ] && [ "$failed" -gt 0 ]; then
+  echo "eco_directed: PASS ($mode)"
+else
   echo "eco_directed: FAIL ($mode)"
   exit 1
 fi
-echo "eco_directed: PASS ($mode)"
