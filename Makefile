@@ -14,6 +14,7 @@ include scripts/eco.mk
 include tools/eco_synth.mk
 include tools/eco.mk
 include scripts/cutoff.mk
+include scripts/mutants.mk
 
 # function checks of sign-off on the sources
 bench-%:
@@ -81,7 +82,7 @@ CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xpr
   scan-flush scan-flush-fault scan-flush-mux-fault xprop-final divider-phase-final divider-phase-final-fault \
   early-channel early-tile \
   eco-directed eco-directed-release eco-bench eco-xprop eco-divider-phase eco-synth eco-equiv eco-netlist eco-netlist-fault eco-frozen-list \
-  cutoff-directed cutoff-directed-release cutoff-bench cutoff-xprop cutoff-divider-phase cutoff-synth cutoff-equiv
+  cutoff-directed cutoff-bench cutoff-mutants cutoff-xprop cutoff-divider-phase cutoff-synth cutoff-equiv
 
 ci:
 	@passed=0; failed=0; \

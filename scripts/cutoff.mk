@@ -30,14 +30,10 @@ cutoff-synth: $(CUTOFF_BUILD)/tile/synth/1_2_yosys.v
 cutoff-directed: $(CUTOFF_SRC)/designs/tile.json
 	tools/eco_directed.sh $(CUTOFF_SRC) $(CUTOFF_BUILD)/directed_patched
 
-# release 1.2's copy must fail the directed test of this release
-cutoff-directed-release: $(BUILD)/eco/src/designs/tile.json
-	tools/eco_directed.sh $(BUILD)/eco/src $(CUTOFF_BUILD)/directed_release_1_2 expect-fail
-
 cutoff-bench: $(CUTOFF_SRC)/designs/tile.json
 	signoff run signoff/tile_cutoff.toml --only lock,design,bench,coverage,mutants --out $(CUTOFF_BUILD)/so_bench
 
-.PHONY: cutoff-src cutoff-xprop cutoff-divider-phase cutoff-synth cutoff-equiv cutoff-directed cutoff-directed-release
+.PHONY: cutoff-src cutoff-xprop cutoff-divider-phase cutoff-synth cutoff-equiv cutoff-directed
 .PHONY: cutoff-bench
 
 # The change that takes release 1.2's routed netlist to this release's synthesis. Release 1.2's layout kept
@@ -96,14 +92,17 @@ $(CUTOFF_BUILD)/signoff_base/parasitics/SS.spef $(CUTOFF_BUILD)/signoff_base/par
 	test -f $(CUTOFF_BUILD)/signoff_base/parasitics/SS.spef -a -f $(CUTOFF_BUILD)/signoff_base/parasitics/FF.spef
 
 # A cell that a repair session resizes or adds keeps the place where repair left it, so that the repeaters on the
-# 250 um cut-off net keep their spacing; release 1.2 placed them again between their drivers and loads. Setup is
+# 250 um cut-off net keep their spacing; release 1.2 placed them again between their drivers and loads. The cells
+# that repair adds are named after this release and the session, since repair reuses names such as hold2 that
+# release 1.2's removed cells had, which sign-off would count as moved cells. Setup is
 # repaired with a margin of 40 ps, since the cut-off path is the tile's least setup slack at SS and flat timing
 # reads it later than sign-off does.
 CUTOFF_REPAIR_ARGS = $(ECO_REPAIR_ARGS) -setup_margin 40
 
 cutoff-repair: cutoff-layout
 	$(cutoff_make) $(CUTOFF_BUILD)/signoff_base/parasitics/SS.spef
-	ECO_PLACE_AT_OWN=1 $(cutoff_make) eco-repair $(cutoff_layout_vars) ECO_REPAIR_ARGS="$(CUTOFF_REPAIR_ARGS)"
+	ECO_PLACE_AT_OWN=1 ECO_NAME_PREFIX=cutoff_ $(cutoff_make) eco-repair $(cutoff_layout_vars) \
+	  ECO_REPAIR_ARGS="$(CUTOFF_REPAIR_ARGS)"
 
 # wiring of every unchanged net, every clock net and the rst_n pin's nets against release 1.2, before repair
 cutoff-wiring:
@@ -138,5 +137,24 @@ cutoff-picture:
 	  --nets $(CUTOFF_FINAL)/changed_nets.txt --lefs $(tile_LAYOUT_LEFS) --out $(CUTOFF_BUILD)/pictures/cutoff_path.png
 
 .PHONY: cutoff-picture
+
+# flat timing of the release 1.3 tile on sign-off's own extraction of both levels, beside the own check's run on
+# the flow's extraction; sign-off names its corners SS, TT and FF
+CUTOFF_SIGNOFF_SPEF = $(CUTOFF_BUILD)/signoff_extraction
+signoff_corner_slow = SS
+signoff_corner_typical = TT
+signoff_corner_fast = FF
+
+cutoff-flat-signoff-extraction:
+	mkdir -p $(CUTOFF_SIGNOFF_SPEF)
+	$(foreach corner,slow typical fast,test -f $(BUILD)/signoff/tile_cutoff/parasitics/$(signoff_corner_$(corner)).spef && \
+	  test -f $(BUILD)/signoff/channel/parasitics/$(signoff_corner_$(corner)).spef && \
+	  ln -sfn $(abspath $(BUILD)/signoff/tile_cutoff/parasitics/$(signoff_corner_$(corner)).spef) $(CUTOFF_SIGNOFF_SPEF)/tile_$(corner).spef && \
+	  ln -sfn $(abspath $(BUILD)/signoff/channel/parasitics/$(signoff_corner_$(corner)).spef) $(CUTOFF_SIGNOFF_SPEF)/channel_$(corner).spef &&) true
+	$(cutoff_make) flat-timing FLAT_TILE_NETLIST=$(CUTOFF_FINAL)/6_final.v \
+	  FLAT_TILE_SPEF=$(CUTOFF_SIGNOFF_SPEF)/tile_{corner}.spef FLAT_CHANNEL_SPEF=$(CUTOFF_SIGNOFF_SPEF)/channel_{corner}.spef \
+	  FLAT_RC_CORNER="sign-off's own extraction of each level at each corner" FLAT_BUILD=$(CUTOFF_BUILD)/flat_signoff_extraction
+
+.PHONY: cutoff-flat-signoff-extraction
 
 endif

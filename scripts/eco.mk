@@ -60,8 +60,9 @@ eco-netlist-fault: $(ECO_BUILD)/netlist/changes.json
 .PHONY: eco-netlist eco-netlist-fault
 
 # directed load bridge test across sample and AHB resets: it passes on the patched copy and fails on release 1.1
+# release 1.2's answers stop at the edge that samples rst_n low, one edge before release 1.3's
 eco-directed: $(ECO_SRC)/designs/tile.json
-	tools/eco_directed.sh $(ECO_SRC) $(ECO_BUILD)/directed_patched
+	ECO_DIRECTED_PLUSARGS=+cutoff_edge=0 tools/eco_directed.sh $(ECO_SRC) $(ECO_BUILD)/directed_patched
 
 eco-directed-release:
 	tools/eco_directed.sh . $(ECO_BUILD)/directed_release_1_1 expect-fail

@@ -19,6 +19,8 @@ module load_bridge_reset_tb;
   localparam int REFUSED_CHANNEL = 1;
   localparam int CALIBRATIONS = 3;
   localparam int COVER_LAST = 23;
+  localparam int READY_LOW_EDGES = 16;
+  localparam int HUNG_LIMIT = 20;
 
   localparam bit [31:0] ADDRESS_ID = 32'h0000_0000;
   localparam bit [31:0] ADDRESS_SWAP = 32'h0000_0010;
@@ -70,13 +72,14 @@ module load_bridge_reset_tb;
     logic [31:0] ack_rdata;
     bit        ack_payload;
     longint    end_edge;
-    longint    end_late_edge;
+    real       end_time;
     bit        error;
     logic [31:0] rdata;
     bit        aborted;
     bit        hung;
     bit        sent;
     bit        ack_in_reset;
+    bit        tie;
   } transfer_t;
 
   // ports
@@ -151,6 +154,15 @@ module load_bridge_reset_tb;
 
   int unsigned seed = 1;
   int unsigned random_state = 1;
+  real hclk_period = 5.0;
+  int cutoff_edge = 1;
+
+  // hclk period in ns, and the last clk_smp edge after the one that samples rst_n low at which the sample side
+  // may still answer
+  initial begin
+    void'($value$plusargs("hclk_period=%f", hclk_period));
+    void'($value$plusargs("cutoff_edge=%d", cutoff_edge));
+  end
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -204,9 +216,9 @@ module load_bridge_reset_tb;
     #1.371;
     forever begin
       hclk = 1;
-      #2.5;
+      #(hclk_period / 2.0);
       hclk = 0;
-      #(2.5 + hclk_stretch);
+      #(hclk_period / 2.0 + hclk_stretch);
       hclk_stretch = 0.0;
     end
   end
@@ -214,6 +226,43 @@ module load_bridge_reset_tb;
   always @(posedge fb_clk) begin
     seq_rise_time = $realtime;
   end
+
+  // The answer cut-off and s9 are clk_smp registers captured on clk_seq, by the answer registers and by the top's
+  // rst_seq register. Where clk_seq rises with clk_smp the silicon takes the value from before the edge (the paths
+  // are hold-timed), but zero-delay simulation gives the new one, and s9 avoids that edge only at the release. Both
+  // are therefore seen 100 ps late: the bridge's cut-off input is forced to a delayed copy, and rst_seq to a model
+  // register fed by a delayed s9. The runner names the tile's cut-off net.
+  logic step_seen;
+  logic seq_reset_model;
+
+  always @(dut.u_clocks.u_reset_align.step_q[9]) begin
+    step_seen <= #0.1 dut.u_clocks.u_reset_align.step_q[9];
+  end
+
+  always @(posedge dut.u_clocks.clk_seq_root) begin
+    seq_reset_model <= step_seen;
+  end
+
+  initial begin
+    force dut.u_clocks.u_reset_align.seq_reset_q = seq_reset_model;
+  end
+
+  int cutoff_rises = 0;
+`ifdef CUTOFF
+  logic cutoff_seen;
+
+  always @(dut.`CUTOFF) begin
+    cutoff_seen <= #0.1 dut.`CUTOFF;
+  end
+
+  always @(posedge cutoff_seen) begin
+    cutoff_rises++;
+  end
+
+  initial begin
+    force dut.u_bridge.u_seq_side.reset_early = cutoff_seen;
+  end
+`endif
 
   // sample reset bookkeeping, in clk_smp edges
 
@@ -258,7 +307,7 @@ module load_bridge_reset_tb;
       live.ack_edge = rise_edge;
       live.ack_error = dut.u_bridge.response_error;
       live.ack_rdata = dut.u_bridge.response_rdata;
-      live.ack_in_reset = last_assert_edge < rise_edge &&
+      live.ack_in_reset = last_assert_edge + cutoff_edge < rise_edge &&
                           (dut.rst_seq === 1'b1 || last_seq_fall_edge < last_assert_edge);
       live.ack_payload = dut.u_bridge.u_seq_side.address_q == live.address[15:2] &&
                          dut.u_bridge.u_seq_side.write_q == live.write &&
@@ -266,10 +315,28 @@ module load_bridge_reset_tb;
     end
   end
 
+  // an answer and the low ready out of their synchronizers on one hclk edge, seen between the edges
+  int ties = 0;
+  int tie_okay = 0;
+  int okay_ties = 0;
+  bit tie_case_running = 0;
+  int tie_case_ties = 0;
+  int tie_case_cut_answers = 0;
+  int tie_case_reachable = 0;
+
+  always @(negedge hclk) begin
+    if (live_valid && !live.tie && dut.u_bridge.u_hclk_side.transfer_request === 1'b1 &&
+        dut.u_bridge.u_hclk_side.answer === 1'b1 && dut.u_bridge.u_hclk_side.sample_refused === 1'b1) begin
+      live.tie = 1;
+      ties++;
+    end
+  end
+
   // failures and tallies
 
   int failures = 0;
   int bench_errors = 0;
+  int hung_transfers = 0;
   int printed = 0;
   kind_t case_kind = KIND_SETUP;
   int case_phase = -1;
@@ -288,8 +355,9 @@ module load_bridge_reset_tb;
   int pending_okay [KINDS];
   int ack_offset_low [KINDS];
   int ack_offset_high [KINDS];
-  longint latest_okay = -1;
+  real latest_okay = -1.0;
   longint latest_okay_kind = 0;
+  longint latest_ack = -1000;
   byte outcome_map [SWEPT_KINDS][PHASES][OFFSETS];
   int ack_calibration [SWEPT_KINDS][PHASES];
   bit offset_seen [SWEPT_KINDS][COVER_LAST + 1];
@@ -313,8 +381,7 @@ module load_bridge_reset_tb;
     string where;
     failures++;
     if (t.acked && t.assert_edge >= 0) begin
-      where = t.assert_edge >= t.ack_edge ? "ack by the edge that sampled rst_n low" :
-              "ack after the edge that sampled rst_n low";
+      where = t.assert_edge + cutoff_edge >= t.ack_edge ? "ack by the cut-off edge" : "ack after the cut-off edge";
     end else if (t.assert_edge >= 0 || (case_swept && case_assert_edge >= 0)) begin
       where = t.acked ? "ack with no sample reset pending" : "no ack";
     end else begin
@@ -352,6 +419,7 @@ module load_bridge_reset_tb;
     logic [31:0] expect_rdata;
     string expected;
     kind_t tally;
+    real okay_edges;
     tally = primary ? case_kind : KIND_SETUP;
     checked[tally]++;
     if (t.aborted) begin
@@ -384,7 +452,7 @@ module load_bridge_reset_tb;
     end else begin
       expect_error = 1;
       expect_rdata = '0;
-      expected = t.acked ? "ERROR (answered only after the edge that sampled rst_n low)" : "ERROR (not answered)";
+      expected = t.acked ? "ERROR (answered only after the cut-off edge)" : "ERROR (not answered)";
       unanswered[tally]++;
     end
     if (t.error != expect_error || (!t.error && !t.write && t.rdata !== expect_rdata)) begin
@@ -393,7 +461,20 @@ module load_bridge_reset_tb;
            t.error ? "ERROR for an answered OKAY" :
            expect_error ? "OKAY for an answered ERROR" : "read data other than the answer's");
     end
+    if (t.tie && !t.error) begin
+      tie_okay++;
+    end
+    if (t.tie && t.acked && t.ack_error === 1'b0) begin
+      okay_ties++;
+      tie_case_ties += tie_case_running;
+    end
+    if (tie_case_running && t.acked && t.assert_edge >= 0 && t.ack_edge == t.assert_edge + cutoff_edge) begin
+      tie_case_cut_answers++;
+    end
     if (t.acked && t.assert_edge >= 0) begin
+      if (t.ack_edge - t.assert_edge > latest_ack) begin
+        latest_ack = t.ack_edge - t.assert_edge;
+      end
       if (t.assert_edge - t.ack_edge < ack_offset_low[tally]) begin
         ack_offset_low[tally] = int'(t.assert_edge - t.ack_edge);
       end
@@ -407,15 +488,20 @@ module load_bridge_reset_tb;
     end
     if (!t.error && t.assert_edge >= 0 && t.assert_edge <= t.end_edge) begin
       pending_okay[tally]++;
-      if (t.end_late_edge - t.assert_edge > latest_okay) begin
-        latest_okay = t.end_late_edge - t.assert_edge;
+      okay_edges = (t.end_time - edge_time(t.assert_edge)) / SMP_PERIOD;
+      if (okay_edges > latest_okay) begin
+        latest_okay = okay_edges;
         latest_okay_kind = case_kind;
       end
-      if (t.end_late_edge > t.assert_edge + OKAY_BOUND) begin
-        fail(t, $sformatf("OKAY %0d clk_smp edges after rst_n was sampled low", t.end_late_edge - t.assert_edge),
+      if (okay_edges > OKAY_BOUND) begin
+        fail(t, $sformatf("OKAY %0.2f clk_smp edges after rst_n was sampled low", okay_edges),
              $sformatf("OKAY within %0d edges", OKAY_BOUND), "OKAY after the bound");
       end
     end
+  endfunction
+
+  function automatic real edge_time(longint number);
+    return (number - 0.5) * SMP_PERIOD;
   endfunction
 
   // AHB-Lite master: address at a falling hclk edge, response sampled at falling edges
@@ -464,13 +550,14 @@ module load_bridge_reset_tb;
     live.ack_rdata = '0;
     live.ack_payload = 0;
     live.end_edge = -1;
-    live.end_late_edge = -1;
+    live.end_time = -1.0;
     live.error = 0;
     live.rdata = '0;
     live.aborted = 0;
     live.hung = 0;
     live.sent = 0;
     live.ack_in_reset = 0;
+    live.tie = 0;
     live_valid = 1;
     -> transfer_started;
     @(negedge hclk);
@@ -506,6 +593,7 @@ module load_bridge_reset_tb;
       waits++;
       if (waits > WAIT_LIMIT) begin
         live.hung = 1;
+        hung_transfers++;
         break;
       end
       @(negedge hclk);
@@ -513,11 +601,12 @@ module load_bridge_reset_tb;
     if (!live.aborted && !live.hung) begin
       @(posedge hclk);
       live.end_edge = smp_edges;
+      live.end_time = $realtime;
       #0.5;
-      live.end_late_edge = smp_edges;
     end
-    // answered before the edge at which the pin register samples rst_n low
-    live.answered = live.acked && !live.started_in_reset && (live.assert_edge < 0 || live.ack_edge <= live.assert_edge) &&
+    // answered by the cut-off edge
+    live.answered = live.acked && !live.started_in_reset &&
+                    (live.assert_edge < 0 || live.ack_edge <= live.assert_edge + cutoff_edge) &&
                     (live.seq_reset_edge < 0 || live.seq_reset_edge >= live.ack_edge);
     live_valid = 0;
     result = live;
@@ -599,11 +688,34 @@ module load_bridge_reset_tb;
     if (live_valid && live.assert_edge < 0) begin
       live.assert_edge = first_edge;
     end
-    repeat (low_edges) @(posedge clk_smp);
+    for (int n = 0; n < low_edges; n++) begin
+      @(posedge clk_smp);
+      if (n == READY_LOW_EDGES) begin
+        #(SMP_PERIOD * 0.25);
+        if (tile_ready !== 1'b0) begin
+          transfer_t none;
+          none.assert_edge = first_edge;
+          none.acked = 0;
+          none.address = '0;
+          none.start_edge = smp_edges;
+          fail(none, $sformatf("tile_ready %b at E%0d", tile_ready, READY_LOW_EDGES), "tile_ready low", "tile_ready");
+        end
+      end
+    end
     #(SMP_PERIOD * 0.25);
     rst_n = 1;
     last_release_edge = smp_edges + 1;
   endtask
+
+  int ready_fall [READY_LOW_EDGES + 1];
+  longint ready_fall_edge = -1;
+
+  always @(negedge tile_ready) begin
+    ready_fall_edge = smp_edges;
+    if (last_assert_edge <= smp_edges && smp_edges - last_assert_edge <= READY_LOW_EDGES) begin
+      ready_fall[smp_edges - last_assert_edge]++;
+    end
+  end
 
   // hclk moved so that the next address phase edge lies at `phase` of PHASES after a clk_seq rising edge
   real phase_target [PHASES];
@@ -612,7 +724,7 @@ module load_bridge_reset_tb;
     real natural;
     real shift;
     @(posedge hclk);
-    natural = $realtime + 5.0 - seq_rise_time;
+    natural = $realtime + hclk_period - seq_rise_time;
     natural = natural - SEQ_PERIOD * $floor(natural / SEQ_PERIOD);
     shift = phase_target[phase] - natural;
     if (shift < 0.0) begin
@@ -851,6 +963,43 @@ module load_bridge_reset_tb;
     end
   endtask
 
+  // the answer raised at the cut-off edge, with its synchronizer steered to three hclk edges and the ready's to
+  // two; where the first hclk edge after the answer comes late enough, both leave on one edge. the request's
+  // latency, two or three clk_seq edges, moves the answer against hclk by a clk_seq period
+  task automatic steer_synchronizers(int request, int ack, int ready);
+    dut.u_bridge.u_seq_side.u_request_sync.steer = request;
+    dut.u_bridge.u_hclk_side.u_ack_sync.steer = ack;
+    dut.u_bridge.u_hclk_side.u_ready_sync.steer = ready;
+  endtask
+
+  task automatic tie_case(kind_t kind, int phase, int request_edges);
+    case_t c;
+    transfer_t t;
+    longint latency;
+    case_kind = kind;
+    case_phase = phase;
+    case_note = $sformatf(" (tie case, request in %0d edges)", request_edges);
+    steer_synchronizers(request_edges, 3, 2);
+    c = make_case(kind);
+    run_case(c, phase, 0, 0, t);
+    if (t.acked && t.answered) begin
+      latency = t.ack_edge - t.start_edge;
+      c = make_case(kind);
+      tie_case_running = 1;
+      run_case(c, phase, 1, latency - cutoff_edge, t);
+      tie_case_running = 0;
+      // a tie needs the low ready less than two hclk periods after the answer
+      if (t.acked && t.ack_edge == t.assert_edge + cutoff_edge && ready_fall_edge > t.ack_edge &&
+          (ready_fall_edge - t.ack_edge) * SMP_PERIOD < 2.0 * hclk_period) begin
+        tie_case_reachable++;
+      end
+    end else begin
+      fail(t, "no answer from the sample side", "an answer in a transfer without reset", "no answer");
+    end
+    steer_synchronizers(0, 0, 0);
+    case_note = "";
+  endtask
+
   // a sample reset that begins `gap` edges after another ends, with transfers all through both
   task automatic double_reset(int phase, int gap);
     case_t cases [$];
@@ -1009,8 +1158,32 @@ module load_bridge_reset_tb;
     end
     $display("transfers checked %0d, sample resets %0d, AHB resets %0d", total, sample_resets, ahb_resets);
     $display("transfers cut by an AHB reset: %0d after their request was sent, %0d before", cut_sent, cut_dropped);
-    $display("latest OKAY of a transfer pending at a sample reset: %0d clk_smp edges after rst_n was sampled low (%s), bound %0d",
+    $display("latest OKAY of a transfer pending at a sample reset: %0.2f clk_smp edges after rst_n was sampled low (%s), bound %0d",
              latest_okay, kind_name(kind_t'(latest_okay_kind)), OKAY_BOUND);
+    $display("hclk period %0.3f ns, latest answer from the sample side at E%0d, cut-off edge E%0d", hclk_period,
+             latest_ack, cutoff_edge);
+    $display("answer and low ready out of their synchronizers on one hclk edge: %0d transfers, %0d ended OKAY, %0d answered OKAY (%0d in the tie case, with %0d answers at the cut-off edge, %0d of them within two hclk periods of the low ready)",
+             ties, tie_okay, okay_ties, tie_case_ties, tie_case_cut_answers, tie_case_reachable);
+    line = "";
+    for (int n = 0; n <= READY_LOW_EDGES; n++) begin
+      if (ready_fall[n] > 0) begin
+        line = {line, $sformatf(" E%0d:%0d", n, ready_fall[n])};
+      end
+    end
+    $display("tile_ready fell at (edge:count):%s", line);
+    if (stopped) begin
+      $display("stopped after %0d transfers without a response", hung_transfers);
+      return;
+    end
+    if (tie_case_reachable > 0 && tie_case_ties == 0) begin
+      bench_error("the tie case raised answers at the cut-off edge, but none left its synchronizer with the low ready");
+    end
+`ifdef CUTOFF
+    if (cutoff_rises != sample_resets + 1) begin
+      bench_error($sformatf("the cut-off seen by the answer registers rose %0d times in %0d sample resets and power-up",
+                            cutoff_rises, sample_resets));
+    end
+`endif
     draws[0] = dut.u_bridge.u_seq_side.u_request_sync.changes;
     late[0] = dut.u_bridge.u_seq_side.u_request_sync.late_changes;
     draws[1] = dut.u_bridge.u_hclk_side.u_ack_sync.changes;
@@ -1064,24 +1237,9 @@ module load_bridge_reset_tb;
 
   // run
 
-  initial begin
-    void'($value$plusargs("seed=%d", seed));
-    random_state = seed * 32'h2545_f491 + 32'h1234_5677;
-    for (int phase = 0; phase < PHASES; phase++) begin
-      phase_target[phase] = (phase + 0.5) * SEQ_PERIOD / PHASES;
-    end
-    for (int k = 0; k < KINDS; k++) begin
-      ack_offset_low[k] = 1 << 30;
-      ack_offset_high[k] = -(1 << 30);
-    end
-    for (int k = 0; k < SWEPT_KINDS; k++) begin
-      for (int phase = 0; phase < PHASES; phase++) begin
-        for (int offset = 0; offset < OFFSETS; offset++) begin
-          outcome_map[k][phase][offset] = "-";
-        end
-      end
-    end
+  bit stopped = 0;
 
+  task automatic run_cases();
     // power-up
     fork
       begin
@@ -1102,6 +1260,14 @@ module load_bridge_reset_tb;
     for (int k = 0; k < SWEPT_KINDS; k++) begin
       sweep(kind_t'(k));
     end
+    for (int request_edges = 2; request_edges <= 3; request_edges++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        tie_case(KIND_CHANNEL_WRITE, phase, request_edges);
+        tie_case(KIND_CHANNEL_READ, phase, request_edges);
+        tie_case(KIND_TABLE_WRITE, phase, request_edges);
+        tie_case(KIND_TABLE_READ, phase, request_edges);
+      end
+    end
     for (int phase = 1; phase < PHASES; phase += 5) begin
       for (int gap = 1; gap <= GAP_LAST; gap++) begin
         double_reset(phase, gap);
@@ -1114,10 +1280,39 @@ module load_bridge_reset_tb;
         ahb_reset_case(KIND_CHANNEL_READ, phase, cut);
       end
     end
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed * 32'h2545_f491 + 32'h1234_5677;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      phase_target[phase] = (phase + 0.5) * SEQ_PERIOD / PHASES;
+    end
+    for (int k = 0; k < KINDS; k++) begin
+      ack_offset_low[k] = 1 << 30;
+      ack_offset_high[k] = -(1 << 30);
+    end
+    for (int k = 0; k < SWEPT_KINDS; k++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        for (int offset = 0; offset < OFFSETS; offset++) begin
+          outcome_map[k][phase][offset] = "-";
+        end
+      end
+    end
+
+    // a design that stops answering would run every case to its time-out
+    fork
+      run_cases();
+      begin
+        wait (hung_transfers >= HUNG_LIMIT);
+        stopped = 1;
+      end
+    join_any
+    disable fork;
 
     case_kind = KIND_SETUP;
     report();
-    if (bench_errors > 0) begin
+    if (bench_errors > 0 && !stopped) begin
       $display("DIRECTED ERROR %0d", bench_errors);
       $fatal(1, "directed bench could not run its cases");
     end else if (failures > 0) begin

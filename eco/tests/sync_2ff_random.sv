@@ -10,6 +10,7 @@ module sync_2ff (
   logic        sync_q;
   logic        cleared_q;
   int unsigned state;
+  int          steer = 0;
   longint      changes;
   longint      late_changes;
 
@@ -39,9 +40,10 @@ module sync_2ff (
     return state[16];
   endfunction
 
-  // each change of d reaches q after two or three edges, drawn; one waiting for its third
-  // edge holds the next behind it, so none overtakes and no pulse is lost. the reset is
-  // synchronous, so q clears at the second reset edge without a draw, as in the real one
+  // each change of d reaches q after two or three edges, drawn unless the testbench steers
+  // it (steer 2 or 3, 0 to draw); one waiting for its third edge holds the next behind it,
+  // so none overtakes and no pulse is lost. the reset is synchronous, so q clears at the
+  // second reset edge without a draw, as in the real one
   always @(posedge clk) begin
     bit late;
     if (cleared_q) begin
@@ -49,7 +51,7 @@ module sync_2ff (
     end else if (sync_q !== hold_q) begin
       sync_q <= hold_q;
     end else if (meta_q !== hold_q) begin
-      late = draw_late();
+      late = steer == 0 ? draw_late() : steer == 3;
       changes++;
       if (late) begin
         late_changes++;

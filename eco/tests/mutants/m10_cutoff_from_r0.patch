@@ -1,0 +1,13 @@
+the cut-off taken from r0, the pin register, as in release 1.2
+
+--- a/rtl/tile_clocks.sv
++++ b/rtl/tile_clocks.sv
+@@ -55,7 +55,7 @@
+     pin_reset_q[2] <= pin_reset_q[1];
+   end
+ 
+-  assign rst_early = pin_reset_q[1];
++  assign rst_early = pin_reset_q[0];
+   assign rst_sync = pin_reset_q[2];
+ 
+   // top divider and its reset stages
