@@ -597,7 +597,7 @@ A cut-off must meet four bounds. A kept OKAY must end within 40 clk_smp edges of
    * - B: r2 (rst_sync) as cut-off, hclk rule
      - +2, 39.5 (hclk period up to 5.07 ns)
      - as A
-     - 13 edges (8.67 ns), a tie taken by the hclk rule
+     - 14 edges (9.33 ns), a tie taken by the hclk rule
      - unchanged
      - unchanged
    * - C: three new clk_smp registers between r0 and the sequencer tree
@@ -650,7 +650,7 @@ The answer registers take r1, a clk_smp register, and the path is hold-timed. At
 
 With clk_smp period T and hclk period P, a kept OKAY ends at worst 1 + 5P/T clk_smp edges after E0, which is 38.5 at 5.0 ns. The specification's 40 edges hold up to P = 39T/5 = 5.2 ns. Every hclk path is signed off at the constraints' 5.0 ns, so the load bridge supports hclk periods from 5.0 to 5.2 ns, 192.3 to 200 MHz (Interface, section AHB-Lite slave). Release 1.2's cut-off at E0 allowed up to 5.33 ns.
 
-tile_ready falls at E15 or E16, at least 14 clk_smp edges (9.33 ns) after the last answer. That is more than one hclk period, so the first hclk edge that can see tile_ready low comes at least one hclk period after the first that can see the answer. Each synchronizer resolves in two or three hclk edges, so the low tile_ready leaves its synchronizer no earlier than the answer leaves its own. Both leave on the same edge only when the answer takes three edges and tile_ready two, and an answer can never leave later. The hclk side takes an answer that leaves its synchronizer in the same cycle as the low ready and does not refuse it (``refuse = transfer_request & sample_refused & ~answer``, with ``answer = request_q & ack_sync``). Without that rule the transfer's error, which is the refusal or the response's error, would end an answered OKAY with ERROR on that edge. Release 1.2 needed no rule, because its 15 edges covered two hclk periods at 5.0 ns. The ordering alone would allow hclk periods up to 9.33 ns.
+tile_ready falls at E15 or E16, at least 14 clk_smp edges (9.33 ns) after the last answer. That is more than one hclk period, so the first hclk edge that can see tile_ready low comes at least one hclk period after the first that can see the answer. Each synchronizer resolves in two or three hclk edges, so the low tile_ready leaves its synchronizer no earlier than the answer leaves its own. Both leave on the same edge only when the answer takes three edges and tile_ready two, and an answer can never leave later. The hclk side takes an answer that leaves its synchronizer in the same cycle as the low ready and does not refuse it (``refuse = transfer_request & sample_refused & ~answer``, with ``answer = request_q & ack_sync``). Without that rule the transfer's error, which is the refusal or the response's error, would end an answered OKAY with ERROR on that edge. Release 1.2 needed no rule: tile_ready falls on a clk_seq edge, so its last answer at E0 (clk_seq rising at even edges) is followed by tile_ready at E16, and its last answer at E−1 (odd edges) by tile_ready at E15, 16 edges (10.67 ns) either way, two hclk periods up to 5.33 ns. The ordering alone would allow hclk periods up to 9.33 ns.
 
 No register is added. r1 stands on the sample tree, so *d* from r1 to the answer registers is 98.6 to 102.9 ps at SS, 73.8 to 81.7 ps at TT and 60.0 to 70.1 ps at FF (run E1), within 120 ps, and the clock report lists this hop with its bound. No clock net gains a sink, the top's clk_smp mean and the pin register's place in sign-off's port window are unchanged, and nothing changes in the scan chains. The hop captures up to 102.9 ps late at SS, so its hold is checked at FF in both modes with its least data delay.
 
