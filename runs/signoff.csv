@@ -44,3 +44,18 @@ tile_eco,setup_slack_ns,0.04474
 tile_eco,synth_cells,3260
 tile_eco,timed_endpoints,6904
 tile_eco,wire_length_um,187572
+tile_cutoff,bench_channel_samples_per_smp_cycle,2
+tile_cutoff,bench_feedback_latency_cycles,16
+tile_cutoff,cell_area_um2,940.6
+tile_cutoff,core_area_um2,113626
+tile_cutoff,die_area_um2,113856
+tile_cutoff,excepted_endpoints,1568
+tile_cutoff,exceptions,12
+tile_cutoff,hold_slack_ns,0.007745
+tile_cutoff,max_delays_ns,11.333
+tile_cutoff,period_ns,0.666666
+tile_cutoff,power_mw,143.267
+tile_cutoff,setup_slack_ns,0.051829
+tile_cutoff,synth_cells,3249
+tile_cutoff,timed_endpoints,6904
+tile_cutoff,wire_length_um,187807
