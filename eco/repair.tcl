@@ -100,6 +100,20 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
+# With ECO_NAME_PREFIX set, the cells that this session adds take the prefix and the session's variant, since a
+# name that repair reuses may be that of a start cell which the change list removed.
+if { [info exists ::env(ECO_NAME_PREFIX)] && $::env(ECO_NAME_PREFIX) ne "" } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters_before $name] } {
+      set new_name "$::env(ECO_NAME_PREFIX)$::env(FLOW_VARIANT)_$name"
+      if { ![$inst rename $new_name] } {
+        error "cannot rename $name to $new_name"
+      }
+    }
+  }
+}
+
 # New and resized cells are placed again, and every net whose pins changed is
 # routed again.
 set cells {}
