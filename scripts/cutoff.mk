@@ -145,16 +145,36 @@ signoff_corner_slow = SS
 signoff_corner_typical = TT
 signoff_corner_fast = FF
 
-cutoff-flat-signoff-extraction:
+cutoff-signoff-spef:
 	mkdir -p $(CUTOFF_SIGNOFF_SPEF)
 	$(foreach corner,slow typical fast,test -f $(BUILD)/signoff/tile_cutoff/parasitics/$(signoff_corner_$(corner)).spef && \
 	  test -f $(BUILD)/signoff/channel/parasitics/$(signoff_corner_$(corner)).spef && \
 	  ln -sfn $(abspath $(BUILD)/signoff/tile_cutoff/parasitics/$(signoff_corner_$(corner)).spef) $(CUTOFF_SIGNOFF_SPEF)/tile_$(corner).spef && \
 	  ln -sfn $(abspath $(BUILD)/signoff/channel/parasitics/$(signoff_corner_$(corner)).spef) $(CUTOFF_SIGNOFF_SPEF)/channel_$(corner).spef &&) true
+
+cutoff-flat-signoff-extraction: cutoff-signoff-spef
 	$(cutoff_make) flat-timing FLAT_TILE_NETLIST=$(CUTOFF_FINAL)/6_final.v \
 	  FLAT_TILE_SPEF=$(CUTOFF_SIGNOFF_SPEF)/tile_{corner}.spef FLAT_CHANNEL_SPEF=$(CUTOFF_SIGNOFF_SPEF)/channel_{corner}.spef \
 	  FLAT_RC_CORNER="sign-off's own extraction of each level at each corner" FLAT_BUILD=$(CUTOFF_BUILD)/flat_signoff_extraction
 
-.PHONY: cutoff-flat-signoff-extraction
+.PHONY: cutoff-signoff-spef cutoff-flat-signoff-extraction
+
+# least setup and hold slack of each new hop, in both modes at SS and FF, on sign-off's own extraction
+cutoff-hop-timing: cutoff-signoff-spef
+	@failed=0; \
+	for run in func-slow func-fast shift-slow shift-fast; do \
+	  mode=$${run%-*}; corner=$${run#*-}; log=$(CUTOFF_BUILD)/hop_timing/$$run.log; mkdir -p $(CUTOFF_BUILD)/hop_timing; \
+	  FLAT_CORNER=$$corner FLAT_LIB_DIR=$(FLAT_LIB_DIR) FLAT_DEVELOPMENT=0 FLAT_MODE=$$mode \
+	  FLAT_SDC=$$( [ $$mode = func ] && echo $(flat_sdc_func) || echo $(flat_sdc_shift) ) \
+	  FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) FLAT_CHANNEL_SPEF=$(CUTOFF_SIGNOFF_SPEF)/channel_$$corner.spef \
+	  FLAT_TILE_NETLIST=$(CUTOFF_FINAL)/6_final.v FLAT_TILE_SPEF=$(CUTOFF_SIGNOFF_SPEF)/tile_$$corner.spef \
+	  FLAT_RC_CORNER="sign-off's own extraction" FLAT_WORK=$(CUTOFF_BUILD)/hop_timing/parasitics_$$run \
+	  FLAT_HOPS=eco/cutoff_hops.tsv $(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit scripts/hop_timing.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|hop )' $$log; \
+	  { [ $$status -eq 0 ] && grep -q '^hop timing .*: PASS$$' $$log; } || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: cutoff-hop-timing
 
 endif
