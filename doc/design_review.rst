@@ -214,7 +214,7 @@ Release 1.3 moves the load bridge's cut-off to close the crossing pairs that rel
      - Answers are cut off at r1, the second register of the rst_n pipeline, which stands on the sample tree 98.6 to 102.9 ps ahead of the answer registers at SS. No register is added.
      - clock report (``clock-report``) with its hop list (``FLAT_HOPS``) and its failing case; the open item of release 1.2 is removed from the pending list
    * - C1
-     - With the cut-off at r1 the last answer rises at E1 and tile_ready falls 14 or 15 edges later, less than two hclk periods. With hclk rising just before E1 and every 7.5 edges after, an answer first sampled near E8.5 that needs three synchronizer edges and a low ready first sampled near E16 that needs two leave on the same edge. Release 1.2's hclk side then answers and refuses at once, and because the transfer's error is the refusal or the response's error, an answered OKAY ends with ERROR. Zero-delay simulation stops that answer one clk_seq edge earlier and never shows the case.
+     - With the cut-off at r1 the last answer can rise at E1, and tile_ready then falls at E15, 14 edges later, less than two hclk periods. With hclk rising just before E1 and every 7.5 edges after, an answer first sampled near E8.5 that needs three synchronizer edges and a low ready first sampled near E16 that needs two leave on the same edge. Release 1.2's hclk side then answers and refuses at once, and because the transfer's error is the refusal or the response's error, an answered OKAY ends with ERROR. Zero-delay simulation stops that answer one clk_seq edge earlier and never shows the case.
      - serious
      - The hclk side takes an answer that leaves its synchronizer in the same cycle as the low ready rather than refusing it, and the plan proves that an answer never leaves later. The directed test models the coincident clk_seq and clk_smp edge.
      - ``cutoff-directed``, with the coincident edge modelled
