@@ -524,7 +524,7 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and the installed tools, running the full flow of both levels, and writes them to ``build/handoff/channel`` and ``build/handoff/tile``. The tile is built on the channel views of the same build. A manifest (``manifest.tsv``) lists every file with its size and SHA-256.
 
-Release 1.2's views come from ``make eco-handoff``, which writes the same set of files to ``build/eco/handoff``: the tile's are those of the ECO'd tile, and the channel's are release 1.1's, which the manifest must match file for file. Its LEF holds the same lines as release 1.1's, in another order, so the ports and pins are unchanged; its Liberty was checked against flat timing of the ECO'd tile, not compared arc by arc with release 1.1's.
+Release 1.2's views come from ``make eco-handoff``, which writes the same set of files to ``build/eco/handoff``: the tile's are those of the ECO'd tile, and the channel's are release 1.1's, which the manifest must match file for file. Its LEF holds the same lines as release 1.1's, in another order, so the ports and pins are unchanged; its Liberty was checked against flat timing of the ECO'd tile, not compared arc by arc with release 1.1's. Release 1.3's views come from ``make cutoff-handoff`` in ``build/cutoff/handoff`` in the same way, the tile's from the release 1.3 tile and the channel's from release 1.1, and ``make cutoff-handoff-check`` checks them. Their clock report lists the cut-off hop from r1 to the bridge's answer registers.
 
 .. list-table::
    :header-rows: 1

@@ -316,3 +316,23 @@ Each run that decided something has a record beside this table. ``signoff.csv`` 
      - 0 (DRC deck)
      - 22,107 and 113,626 (core)
      - Release 1.2: load bridge ECO on release 1.1's tile
+   * - E2
+     - tile (ECO)
+     - release 1.3's ECO on E1's final tile database in the development build: change list, placement, held-net routing, repair sessions, whole sign-off tile_cutoff, own checks, hop timing and hand-off check of the release 1.3 tile
+     - tile 51.8 (func, SS)
+     - 0
+     - tile 7.7 (func, SS)
+     - not applicable
+     - 0 (router and DRC deck)
+     - 113,626 (core)
+     - Release 1.3: the load bridge's answer cut-off inside the crossing bound
+   * - R12, F12
+     - channel, tile (both ECOs)
+     - ``make signoff`` on a clean checkout of 65f2c55 (release 1.3): release 1.1 rebuilt, both ECOs applied, sign-off of the channel and the release 1.3 tile, own checks; then ``signoff run --release`` on the channel and the release 1.3 tile
+     - channel 27.3, release 1.3 tile 51.8 (func, SS)
+     - 0
+     - channel 8.7 (FF), release 1.3 tile 7.7 (func, SS)
+     - not read
+     - 0 (DRC deck)
+     - 22,107 and 113,626 (core)
+     - Release 1.3: the load bridge's answer cut-off inside the crossing bound
