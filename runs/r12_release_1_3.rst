@@ -276,6 +276,6 @@ What failed or went unchecked
 
 - The channel's sdc check stays open on its ``tool:`` row (tried again in R12 with sign-off 1.6d), and tile_cutoff's levels check follows it.
 - The cut-off path has +51.8 ps of setup at SS at sign-off and +20.7 ps in flat timing on the flow's extraction; it is the tile's least setup slack.
-- ``ECO_PLACE_AT_OWN`` and ``ECO_NAME_PREFIX`` were added to release 1.2's place and repair scripts; release 1.2's rounds do not set them, and R12 rebuilt release 1.2's tile (see Release run).
+- ``ECO_PLACE_AT_OWN`` and ``ECO_NAME_PREFIX`` were added to release 1.2's place and repair scripts; release 1.2's rounds do not set them, and R12 rebuilt release 1.2's tile byte for byte (see Release run). The directed test itself changed for this release, so release 1.2's target now runs it with release 1.2's cut-off edge (``+cutoff_edge=0``), at both ends of the hclk range.
 - The directed test models the shared edge only on the cut-off input and the top's sequencer reset register; the partitions' sequencer reset registers keep zero-delay order, which decides only whether an unanswered channel load completes, and the test accepts either.
 - ``scripts/hop_timing.tcl`` reports the hop slacks for this record; its failing inputs were not run.

@@ -77,3 +77,8 @@ Release 1.1's RTL stays frozen as it is, and release 1.2 changes it only through
      - 64
 
 On the patched copy the same test passes on seeds 1 to 3, and its latest pending OKAY ends 37 clk_smp edges after rst_n is sampled low. The locked bench, the four-state reset check and the divider-phase simulation pass on the patched copy as well.
+
+Release 1.3 change
+------------------
+
+Release 1.3 changes the RTL only through a second patch in eco/, applied after release 1.2's to a copy (Design plan, section Load bridge across a sample reset). The reason is a failing check rather than a failing test: release 1.2's own clock report missed the plan's crossing bound on the 34 pairs from the rst_n pin register to the bridge's answer registers (256.4 ps at SS against 120). The patch takes the cut-off from the rst_n pipeline's second register and gives the hclk side the rule for an answer that leaves its synchronizer together with the low ready. The locked bench, coverage and mutant bars, the directed test at both ends of the hclk range, the four-state reset check and the divider phase pass on the copy (run E2 and CI), and eleven mutants of the new logic give the outcomes of ``eco/tests/mutants/expected.tsv`` (``runs/r12_release_1_3.rst``).
