@@ -50,9 +50,9 @@ The design is **not signed off**. This README describes **release 1.3** (commit 
 | channel cells (synthesized) | planned 68,000, ceiling 136,000 | 42,867 at NUM_GEN 4 | F9 |
 | scan chains | flushed at both levels, every flop on scan_clk | 8 and 40 chains intact, 109 to 1,109 flops; every root mux follows scan_clk | own check scan-flush |
 | divider phase, four-state reset | all nine in phase; no control output unknown | pass on the patched RTL of release 1.3 and on the final netlists, with a return from scan | own checks |
-| testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 in control; 90% | pass on the patched copy; 99.3% lines, 99.1% branches | tile_cutoff |
+| testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 in control; 90% | pass on the release 1.3 copy; mutants 29 of 30 and 18 of 20 in control; 99.3% lines, 99.1% branches | tile_cutoff |
 | equivalence of the final netlists to the RTL | proved | channel and release 1.3 tile proved against the patched RTL's synthesis and the patched RTL, with scan_en at 0 | tile_cutoff equiv, rtl |
-| hand-off views | LEF equal to the GDS, every shape inside the die, each cell once; SDC standing alone; Liberty within 20 ps of flat timing and at most 5 ps optimistic, SS, TT and FF | LEF and GDS agree, every shape inside the die, each cell defined once; the SDC of each mode and corner stands alone (12 of 12); Liberty passes at SS, TT and FF, at most 9.0 ps pessimistic (DAC words' late clock to output at SS, as in release 1.1) and AHB setup within 1.1 ps; the hand-off's clock report carries the open crossing item | own check eco-handoff-check on the ECO'd layout of E1 |
+| hand-off views | LEF equal to the GDS, every shape inside the die, each cell once; SDC standing alone; Liberty within 20 ps of flat timing and at most 5 ps optimistic, SS, TT and FF | LEF and GDS agree, every shape inside the die, each cell defined once; the SDC of each mode and corner stands alone (12 of 12); Liberty passes at SS, TT and FF, at most 9.0 ps pessimistic (DAC words' late clock to output at SS, as in releases 1.1 and 1.2) and AHB setup within 1.0 ps; the hand-off's clock report lists the cut-off hop and passes | own check cutoff-handoff-check on the release 1.3 layout of E2 |
 
 ## What is closed and what is open
 
