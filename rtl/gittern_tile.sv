@@ -45,6 +45,7 @@ module gittern_tile (
 
   logic             hclk_root;
   logic             clk_seq;
+  logic             rst_early;
   logic             rst_sync;
   logic             rst_seq;
   logic             sample_refused;
@@ -97,6 +98,7 @@ module gittern_tile (
     .hclk_root    (hclk_root),
     .clk_seq_root (clk_seq),
     .fb_clk       (fb_clk),
+    .rst_early    (rst_early),
     .rst_sync     (rst_sync),
     .rst_seq      (rst_seq),
     .tile_ready   (tile_ready)
@@ -133,6 +135,7 @@ module gittern_tile (
     .hclk_reset       (~hresetn),
     .clk_seq          (clk_seq),
     .rst_seq          (rst_seq),
+    .rst_early        (rst_early),
     .tile_ready       (tile_ready),
     .sample_refused   (sample_refused),
     .sample_ready     (sample_ready),

@@ -3,6 +3,7 @@ module load_bridge (
   input  logic             hclk_reset,
   input  logic             clk_seq,
   input  logic             rst_seq,
+  input  logic             rst_early,
   input  logic             tile_ready,
 
   output logic             sample_refused,
@@ -75,6 +76,7 @@ module load_bridge (
   load_bridge_seq u_seq_side (
     .clk             (clk_seq),
     .reset           (rst_seq),
+    .reset_early     (rst_early),
     .request         (request),
     .request_target  (request_target),
     .request_address (request_address),

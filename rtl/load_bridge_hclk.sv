@@ -65,7 +65,10 @@ module load_bridge_hclk (
   assign sample_ready = settle_q[2] & ready_sync;
 
   assign send = transfer_request & ~request_q & settle_q[2] & ~ack_sync & ready_sync;
-  assign refuse = transfer_request & sample_refused;
+  // An answer can leave its synchronizer in the cycle in which the low ready
+  // leaves its own, but never later. It was raised before the sample reset, so
+  // it is taken rather than refused.
+  assign refuse = transfer_request & sample_refused & ~answer;
   assign answer = request_q & ack_sync;
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module load_bridge_seq (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_early,
 
   input  logic             request,
   input  logic [2:0]       request_target,
@@ -67,10 +68,13 @@ module load_bridge_seq (
   logic             finished_error;
   logic [31:0]      finished_rdata;
   logic             withdrawn;
+  logic             answered;
 
+  // The request synchronizer takes no sample reset, so that an answer held
+  // across that reset is cleared only when the hclk side drops the request.
   sync_2ff u_request_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_sync)
   );
@@ -150,16 +154,13 @@ module load_bridge_seq (
       abort_q <= 1'b0;
       ld_req_q <= '0;
       host_request_q <= 1'b0;
-      ack_q <= 1'b0;
-      response_error_q <= 1'b0;
-      response_rdata_q <= '0;
     end else begin
       ld_req_q <= '0;
       host_request_q <= 1'b0;
       case (state_q)
         STATE_IDLE: begin
           abort_q <= 1'b0;
-          if (request_sync) begin
+          if (request_sync && !ack_q) begin
             state_q <= STATE_DISPATCH;
           end
         end
@@ -178,7 +179,6 @@ module load_bridge_seq (
         end
         STATE_ACK: begin
           if (!request_sync) begin
-            ack_q <= 1'b0;
             state_q <= STATE_IDLE;
           end
         end
@@ -187,15 +187,34 @@ module load_bridge_seq (
         end
       endcase
       if (finished) begin
-        response_error_q <= finished_error;
-        response_rdata_q <= finished_rdata;
         if (withdrawn) begin
           state_q <= STATE_IDLE;
         end else begin
-          ack_q <= 1'b1;
           state_q <= STATE_ACK;
         end
       end
+    end
+  end
+
+  // Answers stop at the second register of the rst_n pipeline, 12 clk_smp
+  // edges ahead of the sample reset, so that a kept answer reaches the AHB
+  // master in time. That register is clocked within the crossing bound of
+  // this clock. An answer and its fields then hold, through a sample reset
+  // too, until the hclk side drops the request.
+  assign answered = finished & ~withdrawn & ~reset_early & ~reset;
+
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      ack_q <= 1'b0;
+    end else if (answered) begin
+      ack_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answered) begin
+      response_error_q <= finished_error;
+      response_rdata_q <= finished_rdata;
     end
   end
 

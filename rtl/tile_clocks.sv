@@ -7,6 +7,7 @@ module tile_clocks (
   output logic hclk_root,
   output logic clk_seq_root,
   output logic fb_clk,
+  output logic rst_early,
   output logic rst_sync,
   output logic rst_seq,
   output logic tile_ready
@@ -54,6 +55,7 @@ module tile_clocks (
     pin_reset_q[2] <= pin_reset_q[1];
   end
 
+  assign rst_early = pin_reset_q[1];
   assign rst_sync = pin_reset_q[2];
 
   // top divider and its reset stages
