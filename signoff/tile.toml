@@ -1,11 +1,13 @@
 include = "signoff/tile.limits.toml"
-design = "designs/tile.json"
+design = "$src/designs/tile.json"
 
 # 1 once the layout has its clock tree; the early run on a placed layout sets 0
 [vars]
 tree = "1"
 # the build folder, so that a layout built elsewhere can be judged
 build = "build"
+# the folder of the sources, moved for a mutated copy
+src = "."
 
 [files]
 synth = "$build/tile/synth/1_2_yosys.v"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design description of the patched copy: every source and bench file taken from the copy."""
+"""Write the design description of a copy of the sources: every source and bench file taken from the copy."""
 import argparse
 import json
 import pathlib
@@ -18,7 +18,7 @@ copy = args.copy.rstrip("/")
 def moved(path):
     target = f"{copy}/{path}"
     if not pathlib.Path(target).is_file():
-        sys.exit(f"eco_design: {target} is not in the patched copy")
+        sys.exit(f"copy_design: {target} is not in the copy")
     return target
 
 
