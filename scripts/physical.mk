@@ -79,5 +79,23 @@ feedback-latency-case:
 
 physical-cases: utilization-case m7-reservation-case ir-sum-case feedback-latency-case
 
+# A listed slack passes at its figure and fails when worse or at another endpoint, against a pending list of the
+# cases' own.
+FLOW_SLACK_FAULT = $(BUILD)/flow_slack_fault
+flow_slack_case = python3 scripts/check_flow_slack.py --level tile --stage 4_hold_1_slow_func \
+  --pending tests/cases/flow_slack_pending --report tests/cases/flow_slack_$(1).rpt > $(FLOW_SLACK_FAULT)/$(1).log 2>&1
+
+flow-slack-fault:
+	mkdir -p $(FLOW_SLACK_FAULT)
+	$(call flow_slack_case,listed) || { cat $(FLOW_SLACK_FAULT)/listed.log; exit 1; }
+	grep -F 'PENDING flow_slack/tile/4_hold_1_slow_func/clk_smp/hold: -12.9 ps at u_clocks.pin_reset_q[0]$$_DFF_P_/D' \
+	  $(FLOW_SLACK_FAULT)/listed.log
+	$(call flow_slack_case,worse); test $$? -eq 1 || { cat $(FLOW_SLACK_FAULT)/worse.log; exit 1; }
+	grep -F 'FAIL flow_slack/tile/4_hold_1_slow_func/clk_smp/hold: -13.0 ps at u_clocks.pin_reset_q[0]$$_DFF_P_/D, worse than the -12.9 ps listed' \
+	  $(FLOW_SLACK_FAULT)/worse.log
+	$(call flow_slack_case,other_endpoint); test $$? -eq 1 || { cat $(FLOW_SLACK_FAULT)/other_endpoint.log; exit 1; }
+	grep -F 'FAIL flow_slack/tile/4_hold_1_slow_func/clk_smp/hold: -4.0 ps at u_clocks.pin_reset_q[1]$$_DFF_P_/D, tests/cases/flow_slack_pending lists u_clocks.pin_reset_q[0]$$_DFF_P_/D' \
+	  $(FLOW_SLACK_FAULT)/other_endpoint.log
+
 .PHONY: m7-reservation ir-sum feedback-latency physical utilization-case m7-reservation-case \
-  ir-sum-case feedback-latency-case physical-cases
+  ir-sum-case feedback-latency-case physical-cases flow-slack-fault
