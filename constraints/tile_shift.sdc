@@ -14,7 +14,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # shift mode: scan_clk at every clock root, dividers bypassed, chains shifting
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+set_case_analysis 1 [get_ports scan_mode]
+
+# shift enable
+# With scan_en held at 1 on the port, the timer takes the clock gates' rising arc from CLK to GCLK as disabled,
+# although the cells pass the clock while their test enable is high, and every gated register would be left
+# without a clock. The constant is therefore set on the scan flops' enable pins alone, and the clock gates' test
+# enables are timed from the port with the chains' budget of half the shift period.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
 
 # The functional clocks are stopped while the chains shift.
 set_case_analysis 0 [get_ports {clk_smp hclk}]
@@ -71,8 +78,8 @@ set_load 10 [all_outputs]
 # the functional mode's setup budget can't give.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # rst_n changes no earlier than 60 ps after the mean, for the reason that the functional mode gives: the top's own
