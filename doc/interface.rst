@@ -214,7 +214,7 @@ The partition pins carry the same names in every copy. Every input on clk_seq is
      - 1
      - clk_seq
      - north
-     - channel status
+     - STATUS running and busy of the previous cycle
    * - scan_clk, scan_mode, scan_en
      - in
      - 1
@@ -285,16 +285,16 @@ rst_n is sampled by a register at the pin and carried to all nine dividers throu
    * - E13
      - cycle 0 begins: every sample domain is out of reset
    * - E17
-     - cycle 2 begins: tile_ready is high
+     - cycle 2 begins: tile_ready rises (low in cycles 0 and 1)
 
-After rst_n is sampled low, every sample domain is in reset and tile_ready is low within 16 clk_smp cycles.
+After rst_n is sampled low, every sample domain is in reset, and tile_ready and the partitions' clk_seq outputs are low, within 16 clk_smp cycles, and the DAC words are zero within 18. A partition samples rst_sync three clk_smp edges after the pin register samples rst_n.
 
-While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While ready is 0, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. For the load bridge, the sample reset asserts at the clk_smp edge at which the pin register samples rst_n low, and the sample side gives no answer after the clk_smp edge that follows it. An answer raised at a clk_seq edge up to and including that next clk_smp edge is kept, and none is raised at a later edge. A transfer that the sample side has not answered by then ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered by then ends with that answer: OKAY, or ERROR where the target refused the access, and the read data of a read. An OKAY write then took place. Such a transfer ends within 40 clk_smp edges after rst_n is sampled low. A load request already sent to a channel is either completed in full or not at all.
+While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While tile_ready is low, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. For the load bridge, the sample reset asserts at the clk_smp edge at which the pin register samples rst_n low, and the sample side gives no answer after the clk_smp edge that follows it. An answer raised at a clk_seq edge up to and including that next clk_smp edge is kept, and none is raised at a later edge. A transfer that the sample side has not answered by then ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered by then ends with that answer: OKAY, or ERROR where the target refused the access, and the read data of a read. An OKAY write then took place. Such a transfer ends within 40 clk_smp edges after rst_n is sampled low. A load request already sent to a channel is either completed in full or not at all.
 
 AHB reset
 ~~~~~~~~~
 
-hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side without an answer, and the sample side takes no new request until it has ended, so the first transfer after the reset may wait longer than usual. ID.ready reads 0 in the first three hclk cycles after hresetn is released, and a transfer to a target behind the bridge in those cycles waits rather than fails.
+hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side without an answer, and the sample side takes no new request until it has ended, so the first transfer after the reset may wait longer than usual. ID.ready reads 0 in the first three hclk cycles after hresetn is released, and a transfer to a target behind the bridge in those cycles waits until those cycles end, and is then taken or refused as tile_ready stands.
 
 AHB-Lite slave
 --------------
@@ -303,7 +303,7 @@ The slave takes a transfer when hsel, hready and htrans[1] are high. Every trans
 
 A transfer gets a two-cycle ERROR response (hreadyout low with hresp high, then both high) when hsize is not 2 (a 32-bit word), when haddr[1:0] is not 0, when the address is not mapped, when it writes a read-only register, or when its target refuses it. Otherwise it gets OKAY.
 
-Transfers to the ID register take one wait state. Errors that the address alone decides (size, alignment, unmapped addresses, including those inside a channel window, and writes to read-only registers) are answered at once. Every other transfer crosses to clk_seq through the load bridge, and hreadyout stays low until the answer has returned. Writes are never posted. Such a transfer takes about 8 hclk cycles.
+Transfers to the ID register take one wait state. Errors that the address alone decides (size, alignment, unmapped addresses, including those inside a channel window, and writes to read-only registers) are answered at once. Every other transfer crosses to clk_seq through the load bridge, and hreadyout stays low until the answer has returned. Writes are never posted. A transfer through the load bridge has at most 10 wait states, and the first transfer after an AHB reset at most 9.
 
 The load bridge supports hclk from 192.3 to 200 MHz (period 5.0 to 5.2 ns). The constraints time every hclk path at 200 MHz, and at 5.2 ns a kept transfer, which ends at worst five hclk periods after its answer, still ends within the 40 clk_smp edges of section Sample reset. Below 192.3 MHz the load bridge does not keep that bound.
 
@@ -400,14 +400,16 @@ Registers
    * - STATUS
      - [0] running, [1] busy, [15:8] command address
      - 0
-     - running: the sequencer is starting or running. busy: a generator has an active or pending play whose last bank read has not yet been made, from the cycle after the PLAY is issued. The command address is the entry of the command that is being issued or is waiting, from the first command issued after a start, and is not specified while the sequencer is stopped or starting.
+     - running: the sequencer is starting or running. busy: a generator has an active or pending play whose last bank read has not yet been made, from the cycle after the PLAY is issued, up to and including cycle *u* − 7, where *u* is the play's last stream cycle, or up to the cycle of a STOP that ends it. The command address is the entry of the command that is being issued or is waiting, from the first command issued after a start, and is not specified while the sequencer is stopped or starting.
+
+Bits that the table does not name read 0 and ignore writes. FPT_SWAP bit 1 is read only.
 
 While a swap is armed, every access to the shared table is refused with ERROR, so no read-modify-write of the shadow bank can straddle the swap.
 
 Memory access rule
 ~~~~~~~~~~~~~~~~~~
 
-A read or write of a channel's command table or waveform banks is accepted only while the sequencer is stopped and no generator has an active or pending play. Otherwise it is refused with ERROR and changes nothing. The channel decides in clk_seq in the same cycle in which it updates its run state. A start that the channel takes in the decision cycle wins, and the access is refused.
+A read or write of a channel's command table or waveform banks is accepted only while the sequencer is stopped and STATUS busy is 0. Otherwise it is refused with ERROR and changes nothing. The channel decides in clk_seq in the same cycle in which it updates its run state. It decides a start strobe of tile cycle *s* in cycle *s* + 3, and a load request at its pins in cycle *r* in cycle *r* + 1. A start that the channel takes in the decision cycle wins, and the access is refused.
 
 Once accepted, a write of one 32-bit lane reads the memory word, replaces that lane and writes the word back, and only then answers. Every other lane of the word keeps its value, so lanes can be written in any order, singly or all of them. The read-modify-write ends before the first command fetch of a start taken after it. The shared table's shadow bank is written the same way.
 
@@ -431,12 +433,18 @@ Order where requests meet
      - the channel stops; both end in the same state
    * - a STOP write and a start in the same cycle
      - the STOP wins and the channel stays stopped
+   * - a CTRL write and a start decided in the same cycle
+     - the start sees the enable as it was before the write
    * - a start while running
      - ignored
    * - table requests from several channels in one cycle
      - each answered at its own fixed latency, in any slot phase
    * - an FPT_SWAP arming and a start strobe in the same cycle
      - the swap waits for the next start strobe
+   * - an FPT_SWAP disarming and a start strobe in the same cycle
+     - the swap takes place
+   * - an FPT_SWAP and a SETFREQ whose table request is in flight
+     - the reply comes from either bank
    * - AHB access to the shadow bank and channel reads of the active bank
      - independent, no wait
    * - two transfers to one channel
@@ -514,7 +522,7 @@ Generator queue
 
 Each play occupies a run of *stream cycles*, one word per cycle. A PLAY issued in cycle *t* plays word *j* in stream cycle *u0* + *j*, where *u0* is the later of *t* + 10 and the cycle after the last stream cycle of the generator's previous play. A PLAY can be issued in cycle *t* only while every earlier play of its generator starts in a stream cycle up to *t* + 10; otherwise the PLAY waits. Consecutive plays on one generator are therefore seamless, and a generator holds one active and one pending play.
 
-STOP ends the active and pending plays of every generator, and no word is read from a bank after the cycle *d* in which the STOP is taken. Words already read still reach the DAC, so stream cycles up to *d* + 7 may still carry samples, and from *d* + 8 on the generators give 0. A command that would issue in cycle *d* is not issued. A SETFREQ reply that arrives after a STOP still sets its generator's parameters.
+STOP ends the active and pending plays of every generator, and no word is read from a bank after the cycle *d* in which the STOP is taken. Words already read still reach the DAC, so stream cycles up to *d* + 7 may still carry samples, and from *d* + 8 on the generators give 0. A command that would issue in cycle *d* is not issued. A SETFREQ reply that arrives after a STOP still sets its generator's parameters. After a restart, a PLAY issued before the twelfth cycle of a SETFREQ cut by the STOP takes the old or the new values.
 
 Samples
 ~~~~~~~
@@ -531,7 +539,7 @@ where >> is an arithmetic shift (rounding toward minus infinity) and sat16 limit
 DAC words
 ~~~~~~~~~
 
-The channel's DAC word that changes at the clk_dac rising edge beginning cycle 2m carries samples 4u to 4u + 7 of stream cycles u = 2m − 2 and 2m − 1, sample 4(2m − 2) in bits [15:0]. The DAC word at the partition pins is the one at the tile pins. During a sample reset, and while nothing plays, the DAC words are zero.
+The channel's DAC word that changes at the clk_dac rising edge beginning cycle 2m carries samples 4u to 4u + 7 of stream cycles u = 2m − 2 and 2m − 1, sample 4(2m − 2) in bits [15:0]. The DAC word at the partition pins is the one at the tile pins. During a sample reset, from the edge that section Sample reset gives, and while nothing plays, the DAC words are zero.
 
 Latency
 ~~~~~~~
