@@ -71,7 +71,12 @@ if { $::env(REPAIR_ROUTED) } {
     # Setup repair keeps the hold buffers of earlier sessions.
     repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   }
-  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+  # A level may raise the cap on new hold buffers (HOLD_MAX_BUFFER_PERCENT).
+  set cap_args {}
+  if { [info exists ::env(HOLD_MAX_BUFFER_PERCENT)] && $::env(HOLD_MAX_BUFFER_PERCENT) ne "" } {
+    set cap_args [list -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)]
+  }
+  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose {*}$cap_args
   detailed_placement
   check_placement
   estimate_parasitics -placement
