@@ -3,8 +3,9 @@
 # two of them over the plan's 60 ps). The chain's buffers are swapped between threshold flavours, whose layouts
 # are the same, so that no wire changes. Each cell's effect is measured on extracted wires at the slow corner, and
 # the fewest swaps are kept that bring every step to CHAIN_STEP_AIM, or as near as any set does. The top level
-# must stay within CHAIN_CROSSING_MAX of the sequencer reset register, and the rst_n port register may only come
-# earlier, by at most CHAIN_PORT_SHIFT_MAX, since its hold has only the 60 ps minimum budget.
+# must stay within CHAIN_CROSSING_MAX of the sequencer reset register (CHAIN_RESET_REGISTER), and the port register
+# (CHAIN_PORT_REGISTER) may only come earlier, by at most CHAIN_PORT_SHIFT_MAX: at the tile the rst_n register,
+# whose hold has only the 60 ps minimum budget, and in a partition s0, which sign-off holds near the sample mean.
 source $::env(HOOK_DIR)/clock_report.tcl
 source $::env(HOOK_DIR)/clock_procs.tcl
 global level_pins port_pin reset_pin level_count base reset_arrival options best current
@@ -24,15 +25,18 @@ foreach inst [$block getInsts] {
     dict lappend level_pins 0 [$inst findITerm CLK]
   } elseif { [regexp {\.u_reset[a-z_]*\.step_q\\?\[([0-9]+)\\?\]} $name -> index] && $index <= 9 } {
     dict lappend level_pins [expr { $index <= 4 ? 5 - $index : $index - 4 }] [$inst findITerm CLK]
-  } elseif { [regexp {pin_reset_q\\?\[0\\?\]} $name] } {
+  }
+  # the port register and the divided domain's reset register, named without escapes
+  set plain [string map {\\ {}} $name]
+  if { [string first $::env(CHAIN_PORT_REGISTER) $plain] == 0 } {
     set port_pin [$inst findITerm CLK]
-  } elseif { [string match "*.u_reset_align.seq_reset_q*" $name] } {
+  } elseif { [string first $::env(CHAIN_RESET_REGISTER) $plain] == 0 } {
     set reset_pin [$inst findITerm CLK]
   }
 }
 set level_count [expr { [dict size $level_pins] - 1 }]
 if { $level_count < 3 || ![dict exists $level_pins 0] || $port_pin == {} || $reset_pin == {} } {
-  utl::error FLW 960 "reset chain not found: [dict size $level_pins] levels, port register '$port_pin'"
+  utl::error FLW 960 "reset chain not found: [dict size $level_pins] levels, port register '$port_pin', reset register '$reset_pin'"
 }
 set cells [dict create]
 for { set level 1 } { $level <= $level_count } { incr level } {
@@ -163,7 +167,7 @@ if { $best == {} } {
   write_spef $::env(RESULTS_DIR)/chain_trim.spef
   read_spef $::env(RESULTS_DIR)/chain_trim.spef
   set arrivals [chain_arrivals]
-  utl::info FLW 965 [format "reset chain steps %s ps after %d swaps, top level %.1f ps before the sequencer reset register, rst_n port register %.1f ps (was %.1f)" \
+  utl::info FLW 965 [format "reset chain steps %s ps after %d swaps, top level %.1f ps before the sequencer reset register, port register %.1f ps (was %.1f)" \
     [join [lmap step [chain_steps $arrivals] { format %.1f $step }] " "] [llength [lindex $best 1]] \
     [expr { [slow_arrival $reset_pin clk_seq] - [lindex $arrivals $level_count] }] [lindex $arrivals end] \
     [lindex $base end]]

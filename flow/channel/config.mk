@@ -31,3 +31,16 @@ export CLOCK_DOMAINS = clk_smp clk_seq clk_dac
 # SLVT tree cells, for the insertion delay that the targets leave
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CLOCK_TAPS_TCL = $(HOOK_DIR)/clock_taps.tcl
+# The divided sinks come out a few picoseconds further after the sample sinks than the tree stage aims: with 115
+# ps the routed offset was 118.2 ps and crossing pairs reached 122 ps against the plan's 120 (run R13).
+export CLOCK_DIVIDED_OFFSET = 111
+# Reset chain steps evened out on the routed database at the slow corner (ps), as at the tile: routing moved the
+# levels by -7 to +16 ps from their estimates, and one step came out at 61.3 ps against the plan's 60 (run R13).
+# s0 is the rst_sync port register and may only come earlier, and s9 stays within the crossing bound of the
+# sequencer reset register.
+export ROUTED_CHAIN_TRIM = $(HOOK_DIR)/chain_trim.tcl
+export CHAIN_STEP_AIM = 56
+export CHAIN_CROSSING_MAX = 115
+export CHAIN_PORT_SHIFT_MAX = 8
+export CHAIN_PORT_REGISTER = u_clocks.u_reset.step_q[0]
+export CHAIN_RESET_REGISTER = u_clocks.u_reset.seq_reset_q

@@ -138,10 +138,14 @@ set smp_tree [buffer_loads $smp_root $smp_loads $root_cell clk_smp_delay_root [l
 delay_root $smp_tree clk_smp $smp_target clk_smp_delay [list $mux_x $mux_y]
 
 # divider tap
+# The top's sequencer tree aims CLOCK_TOP_SEQ_LEAD before the partitions' divided target, so that the load bridge's
+# answer registers lie within the crossing bound of r1 (pin_reset_q[1]), which cuts their answers off from the
+# sample tree.
 set count 1
 set seq_mean [lindex [domain_means slow clk_seq] 1]
+set top_seq_target [expr { $divided_target - $::env(CLOCK_TOP_SEQ_LEAD) }]
 set added 0
-while { $seq_mean < $divided_target - $added / 2 } {
+while { $seq_mean < $top_seq_target - $added / 2 } {
   set before $seq_mean
   set tap_net [buffer_loads $tap_net $group_pins $tap_cell clk_gen_tap$count $center]
   incr count
@@ -151,7 +155,7 @@ while { $seq_mean < $divided_target - $added / 2 } {
     utl::error FLW 984 "a buffer on the divider tap added no delay"
   }
 }
-utl::info FLW 985 [format "divider tap: %d buffers, clk_seq mean %.1f ps against %.1f" $count $seq_mean $divided_target]
+utl::info FLW 985 [format "divider tap: %d buffers, clk_seq mean %.1f ps against %.1f" $count $seq_mean $top_seq_target]
 
 # The sequencer reset register samples s9 across the crossing, so it leaves its leaf buffer for the net ahead
 # of it, at the early end of its domain, and s9 can sit lower.

@@ -53,8 +53,14 @@ export CLOCK_DIVIDED_INSERTION = 765
 # the tree stage's estimate, and its reset chain 27 ps further than its sequencer tree; the targets at the tree
 # stage and the lead of the divided domains' reset step carry these differences (a lead of 80 ps gave 94.5 with
 # the sequencer reset register on its leaf buffer, 115 ps ahead of it 100.5 ps with steps up to 59.9 ps).
-export CLOCK_ROUTE_ALLOWANCE = 20
+# With the partitions' sample tree 29 ps shorter inside, the tile adds more delay at their pins, and the routed
+# means came out 30 to 48 ps before the targets with an allowance of 20 ps (run R13).
+export CLOCK_ROUTE_ALLOWANCE = 45
 export CLOCK_RESET_LEAD = 120
+# The top's sequencer tree lies this far before the partitions' divided target at the tree stage (ps): at the
+# partitions' offset, r1 to the load bridge's answer registers came out at 127 to 132 ps after routing, over the
+# plan's crossing bound of 120 (run R13).
+export CLOCK_TOP_SEQ_LEAD = 25
 
 # hold margins (ps)
 # With 10 ps on run R6, sign-off read the top's worst hold at FF 10 ps lower than the flow, on the shift-mode path
@@ -62,6 +68,9 @@ export CLOCK_RESET_LEAD = 120
 # tree from the other trees get a guard of their own in the routed sessions at FF (hold_guard.tcl).
 export HOLD_SLACK_MARGIN = 15
 export ECO_HOLD_MARGIN = 15
+# The shift mode times the chain hops into gated registers, and the tree stage's fast shift session stopped at the
+# repair's default cap of 20% new buffers with 1,708 added and hold 6.3 ps short (run R13).
+export HOLD_MAX_BUFFER_PERCENT = 40
 # Most a step of the top's reset chain may take at the tree stage (ps); the plan's limit after routing is 60, and
 # routing lengthened steps of 56 ps by up to 9% (run R8).
 export CLOCK_STEP_MAX = 53
@@ -77,3 +86,5 @@ export ROUTED_CHAIN_TRIM = $(HOOK_DIR)/chain_trim.tcl
 export CHAIN_STEP_AIM = 56
 export CHAIN_CROSSING_MAX = 115
 export CHAIN_PORT_SHIFT_MAX = 8
+export CHAIN_PORT_REGISTER = u_clocks.pin_reset_q[0]
+export CHAIN_RESET_REGISTER = u_clocks.u_reset_align.seq_reset_q
