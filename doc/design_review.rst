@@ -162,37 +162,37 @@ Release 1.1 broke the rule of the Interface chapter, section Sample reset, for a
      - A write that the sample side answered shortly before a sample reset ends with ERROR although it took place: the sample reset clears ack_q before the hclk side has seen it, and the hclk side then refuses the request when ready falls.
      - serious
      - The answer and its fields no longer take the sample reset and hold until the hclk side drops the request.
-     - directed test eco-directed, failing on release 1.1 (eco-directed-release)
+     - directed test ``load-bridge-directed``; its failure on release 1.1's RTL is in the run record Release 1.2: load bridge ECO on release 1.1's tile
    * - 25
      - An access that the target refused, or a read, ends OKAY (with zero data): the hclk side has caught the acknowledge when the sample reset clears response_error_q and response_rdata_q, which it reads without a synchronizer.
      - serious
      - As 24: the response fields change only with a new answer.
-     - eco-directed, failing on release 1.1
+     - ``load-bridge-directed``; its failure on release 1.1's RTL is in the run record Release 1.2: load bridge ECO on release 1.1's tile
    * - E1
      - The plan read "ends normally" as OKAY. A refused write or a table access while a swap is armed is answered with ERROR, and ends OKAY if the response is cleared after the hclk side caught the acknowledge.
      - serious
      - The expected outcome is the sample side's own answer, error bit and read data. Refused accesses are in the sweep.
-     - eco-directed
+     - ``load-bridge-directed``
    * - E2
      - The locked bench fails a pending transfer that ends OKAY more than 40 clk_smp edges after rst_n is sampled low. Answers kept up to rst_seq end near 36 to 44 edges by hclk phase, and a test that forces rst_seq never sees it.
      - serious
      - Answers stop at the rst_n pin register, so an OKAY ends within 37.5 edges with a three-edge synchronizer and within 30 with two. The bound is now written in the Interface chapter, and the bench is unchanged.
-     - eco-directed, driven from rst_n; the bench on the patched copy (sign-off tile_eco)
+     - ``load-bridge-directed``, driven from rst_n; the locked bench in sign-off of the tile
    * - E3
      - ack and tile_ready reach the hclk side through separate synchronizers, either of which can resolve a cycle late. Refusing when ready falls, or preferring the acknowledge only in the same cycle, ends an answered transfer with ERROR in silicon.
      - serious
      - The last answer comes 15 clk_smp edges (two hclk periods) before tile_ready can fall, so it leaves its synchronizer at least one hclk cycle before the low ready does, whatever the latencies.
-     - eco-directed, with synchronizers of random two- or three-edge latency
+     - ``load-bridge-directed``, with synchronizers of random two- or three-edge latency
    * - E4
      - Changing rtl/ or the flow's shared extraction would make make build a different release 1.1 tile, so the ECO's start and the frozen comparison would be a new layout.
      - serious
-     - Release 1.1's RTL, bench and flow stay as they are. The change is a patch in eco/ applied to a copy in the build folder, and the ECO's design and synthesized netlist point at that copy.
-     - frozen check of sign-off tile_eco against release 1.1's final database
+     - Release 1.2 left release 1.1's RTL, bench and flow as they were. Its change was a patch in eco/ applied to a copy in the build folder, and the ECO's design and synthesized netlist pointed at that copy.
+     - release 1.2's ECO sign-off with its frozen check against release 1.1's final database (run record Release 1.2: load bridge ECO on release 1.1's tile)
    * - E5
      - The router moves neighbouring wires and clock trunks, and the frozen check compares a tree's cells and sinks but not its wires. The patch lies beside the rst_n register, the reset chain's top level and crossing pairs within a few ps of their limits.
      - serious
-     - Only the changed nets are routed, with every other net held, and the wiring of every unchanged net is compared with release 1.1's before timing is repaired.
-     - ECO record: wiring comparison, clock report and rst_n hold after the ECO
+     - Release 1.2's ECO routed only the changed nets, with every other net held, and compared the wiring of every unchanged net with release 1.1's before timing was repaired.
+     - the run record Release 1.2: load bridge ECO on release 1.1's tile (wiring comparison, clock report and rst_n hold after the ECO)
 
 Load bridge cut-off (release 1.3)
 ---------------------------------
@@ -212,34 +212,59 @@ Release 1.3 moves the load bridge's cut-off to close the crossing pairs that rel
      - Release 1.2 stops answers at the rst_n pin register, which hangs on the reset chain 256.4 ps ahead of the 34 answer registers at SS, so these crossing pairs miss the plan's 120 ps.
      - serious
      - Answers are cut off at r1, the second register of the rst_n pipeline, which stands on the sample tree 98.6 to 102.9 ps ahead of the answer registers at SS. No register is added.
-     - clock report (``clock-report``) with its hop list (``FLAT_HOPS``) and its failing case; the open item of release 1.2 is removed from the pending list
+     - clock report (``clock-report``) with its hop list and its failing case (``clock-report-hops-fault``)
    * - C1
      - With the cut-off at r1 the last answer can rise at E1, and tile_ready then falls at E15, 14 edges later, less than two hclk periods. With hclk rising just before E1 and every 7.5 edges after, an answer first sampled near E8.5 that needs three synchronizer edges and a low ready first sampled near E16 that needs two leave on the same edge. Release 1.2's hclk side then answers and refuses at once, and because the transfer's error is the refusal or the response's error, an answered OKAY ends with ERROR. Zero-delay simulation stops that answer one clk_seq edge earlier and never shows the case.
      - serious
      - The hclk side takes an answer that leaves its synchronizer in the same cycle as the low ready rather than refusing it, and the plan proves that an answer never leaves later. The directed test models the coincident clk_seq and clk_smp edge.
-     - ``cutoff-directed``, with the coincident edge modelled
+     - ``load-bridge-directed``, with the coincident edge modelled
    * - C2
      - New clk_smp registers between the pin register and the sequencer tree must cover 256.4 ps less a 120 ps crossing in hops of at most 60 ps, so three are needed and the last answer moves to E3. A kept OKAY can then end 40.5 edges after rst_n is sampled low, while release 1.2's directed test reports about half an edge less than the worst case and fails only above 40, so it would pass.
      - serious
      - The options table counts every hop at its bound and gives each option's sum. Option C (new clk_smp registers) misses 40. The directed test models the coincident edge, so it reaches the worst case.
-     - options table (Design plan, section Load bridge across a sample reset); ``cutoff-directed``
+     - options table (Design plan, section Load bridge across a sample reset); ``load-bridge-directed``
    * - C3
      - A hop from the pin register to a new clk_smp register hung on a chain level is neither a crossing pair, nor a step of the reset chain, nor inside the clock-generation nets, so the clock report would pass a hop of 136 ps.
      - serious
      - The clock report lists every hop of the cut-off path in data order with its bound and fails on a hop over it.
-     - ``clock-report`` with ``FLAT_HOPS`` and its failing case
+     - ``clock-report`` with its hop list and ``clock-report-hops-fault``
    * - C4
      - At worst five hclk periods follow the answer. The 40-edge bound then limits the hclk period to about 5.33 ns for release 1.2's cut-off, and the tile_ready ordering to about 5.0 ns, while release 1.2's two surviving mutants would show only above about 6.3 ns, where the design itself ends near 47 edges. A slower hclk cannot catch them.
      - serious
      - The Interface chapter states the supported hclk range, 192.3 to 200 MHz (5.0 to 5.2 ns), from the 40-edge bound and the constraints' period. The directed test runs at both ends of the range, and a mutant that survives is listed with the range as its reason.
-     - ``cutoff-directed`` at 5.0 and 5.2 ns; ``cutoff-mutants``
+     - ``load-bridge-directed`` at 5.0 and 5.2 ns; ``load-bridge-mutants``
    * - C5
      - The plan's FF hold check looked at a hop whose capture clock is early, where hold is easy. The cut-off path's hops capture late, by up to 120 ps into the answer registers, and need 170 to 190 ps of early data delay at the plan's margins. Sign-off also reads the top's sequencer tree 13 to 18 ps later at FF than the flow does.
      - serious
      - The FF hold look, in both modes, goes to the late-capture hop r1 to the answer registers with its least data delay.
-     - the ECO's repair sessions at FF in func and shift; sign-off ``tile_cutoff`` hold
+     - the flow's hold repair sessions at FF in func and shift; hold in sign-off of the tile
    * - C6
      - Sign-off counts the rst_n budget from the mean of the top's own clk_smp registers, which are only the reset chain and the rst_n pipeline. New clk_smp registers for the cut-off shift that mean, and with it the pin register's place in the port window (18.2 ps before the mean in a window of 33.3 ps) and the hold of rst_n at SS (+7.8 ps).
      - serious
      - The options table gives each option's effect on the top's clk_smp mean, and the chosen option adds no register. The release 1.3 record gives the pin register's place against the mean.
-     - sign-off ``tile_cutoff`` clocks and slack; release 1.3 record
+     - clocks and slack in sign-off of the tile; run record Release 1.3: the load bridge's answer cut-off inside the crossing bound
+
+Channel table client and shift constraints
+------------------------------------------
+
+The two cases below were found in the RTL and constraints of release 1.3 and are fixed in the sources from which both levels are laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 27
+     - The channel's table client keeps one owner register for its table request. Entry 0 branches to entry 4 after feedback, and entry 1 is a SETFREQ of generator 0 from table entry 2. A STOP is written as that SETFREQ issues and a start follows one cycle later, and the restart's SETFREQ of generator 1 (entry 4) issues 8 cycles after the first. Its request overwrites the owner before the first reply is written, one cycle after fpt_valid, so generator 1 takes table entry 2's values and generator 0 keeps its old ones.
+     - serious
+     - The owner travels with its request along an eight-stage delay line and meets its own reply at the reply pin register.
+     - ``setfreq-restart``, and ``setfreq-restart-fault`` on a copy with one owner register
+   * - 28
+     - With set_case_analysis 1 on the scan_en port the timer disables the CLK to GCLK arc of every clock gate, so no register behind a clock gate has a clock in shift. Their chain hops, SI hold included, were timed by neither sign-off's shift mode, nor the flow's shift hold repair, nor the hand-off shift SDC.
+     - serious
+     - The shift constraints of both levels hold scan_en at 1 on the scan flops' SE pins alone, and time the clock gates' test enable from the scan_en port with half the shift period (input delay 0 to 5 ns from the mean scan_clk arrival). The hand-off shift SDC does the same, so the chip must give scan_en the budget of scan_in.
+     - sign-off of both levels in the shift mode; the flow's shift hold repair sessions

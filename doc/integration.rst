@@ -462,7 +462,7 @@ The tile has full scan in 40 chains, eight in each partition and eight at the to
    * - scan_mode
      - held at 1, selects scan_clk at every clock root of both levels
    * - scan_en
-     - held at 1, selects the scan path and opens every clock gate
+     - held at 1, selects the scan path and opens every clock gate. Input budget 0 to 5000 ps from the mean scan_clk arrival, as for scan_in, because the clock gates' test enables are timed from this pin
    * - scan_clk
      - 10 ns period (100 MHz)
    * - clk_smp, hclk
@@ -524,7 +524,7 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and the installed tools, running the full flow of both levels, and writes them to ``build/handoff/channel`` and ``build/handoff/tile``. The tile is built on the channel views of the same build. A manifest (``manifest.tsv``) lists every file with its size and SHA-256.
 
-Release 1.2's views come from ``make eco-handoff``, which writes the same set of files to ``build/eco/handoff``: the tile's are those of the ECO'd tile, and the channel's are release 1.1's, which the manifest must match file for file. Its LEF holds the same lines as release 1.1's, in another order, so the ports and pins are unchanged; its Liberty was checked against flat timing of the ECO'd tile, not compared arc by arc with release 1.1's. Release 1.3's views come from ``make cutoff-handoff`` in ``build/cutoff/handoff`` in the same way, the tile's from the release 1.3 tile and the channel's from release 1.1, and ``make cutoff-handoff-check`` checks them. Their clock report lists the cut-off hop from r1 to the bridge's answer registers.
+The clock report lists the hop from r1 to the load bridge's answer registers with its bound of 120 ps (Design plan, section Load bridge across a sample reset). The views of releases 1.2 and 1.3, whose tiles were ECOs on release 1.1's channel, were built by those releases' own ECO steps, and the run records Release 1.2: load bridge ECO on release 1.1's tile and Release 1.3: the load bridge's answer cut-off inside the crossing bound describe them.
 
 .. list-table::
    :header-rows: 1

@@ -544,9 +544,9 @@ Modes and corners
      - scan_mode = 0, scan_en = 0
    * - shift
      - scan_clk at every root
-     - scan_mode = 1, scan_en = 1
+     - scan_mode = 1, scan_en = 1 at the scan flops' SE pins
 
-The flow's own SDC leaves scan_mode and scan_en free, so that shift paths also get hold repair. Sign-off holds them by case analysis.
+The flow's own SDC leaves scan_mode and scan_en free, so that shift paths also get hold repair. Sign-off holds them by case analysis. In the shift mode the constant of scan_en is set on the scan flops' SE pins and not on the port, because a constant on the port disables the clock gates' CLK to GCLK arc and leaves every gated register without a clock. The clock gates' test enable is timed from the scan_en port with the budget of scan_in.
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +654,8 @@ tile_ready falls at E15 or E16, at least 14 clk_smp edges (9.33 ns) after the la
 
 No register is added. r1 stands on the sample tree, so *d* from r1 to the answer registers is 98.6 to 102.9 ps at SS, 73.8 to 81.7 ps at TT and 60.0 to 70.1 ps at FF (run E1), within 120 ps, and the clock report lists this hop with its bound. No clock net gains a sink, the top's clk_smp mean and the pin register's place in sign-off's port window are unchanged, and nothing changes in the scan chains. The hop captures up to 102.9 ps late at SS, so its hold is checked at FF in both modes with its least data delay.
 
-ack_q and the response fields are cleared by the handshake, which an AHB reset starts by dropping the request, and not by the sample reset. Nothing crosses to hclk when the sample reset asserts, because these registers do not change then. After an AHB reset the request falls, and the acknowledge follows. After power-up ack_q is unknown until the request synchronizer shows the hclk side's reset request, two clk_seq edges after hresetn, and the four-state reset check on the patched RTL and on the final netlist covers that. The directed load bridge test drives both resets against the answer and checks each outcome.
+ack_q and the response fields are cleared by the handshake, which an AHB reset starts by dropping the request, and not by the sample reset. Nothing crosses to hclk when the sample reset asserts, because these registers do not change then. After an AHB reset the request falls, and the acknowledge follows. After power-up ack_q is unknown until the request synchronizer shows the hclk side's reset request, two clk_seq edges after hresetn, and the four-state reset check on the RTL and on the final netlist covers that. The directed load bridge test drives both resets against the answer and checks each outcome.
 
 A request that reaches the sample side between E1 and rst_seq may still be carried out, and it ends with ERROR, as the specification allows for an unanswered transfer. The hclk side refuses it at the latest about E46, and the sample side sees the request fall two clk_seq edges later, well within the 64 clk_smp cycles for which rst_n must stay low.
 
-Release 1.3 is made as an ECO on release 1.2's final tile. Release 1.2's routed netlist and the patched RTL's synthesis differ in 69 register inputs: the 34 answer registers, whose enable now comes from r1, and 35 of the AHB slave's response registers (rdata_q[31:0], resp_q, ready_q and error_tail_q), whose inputs take the transfer's error. The change list adds 87 gates, removes 98 cells (the old logic with release 1.2's repeaters and hold buffers on the old cut-off path) and changes 319 nets. The cut-off net runs about 250 um from r1 in the south-west corner to the answer logic and needs two or three repeaters at 100 um, and timing repair may add some cells. The plan therefore allows 250 added cells and 700 rerouted nets (the change list's 319 and two for each repeater or buffer added to them, with margin), with no start cell moved or resized. These are the goals of the ECO's sign-off configuration (tile_cutoff).
+The cut-off at r1 and the hclk rule are part of the RTL, and both levels are laid out from it in a full run. The cut-off net runs about 250 um from r1 in the south-west corner to the answer logic and needs two or three repeaters at 100 um. Release 1.3 made the same change as an ECO on release 1.2's final tile, and its change list and goals stand in the run record Release 1.3: the load bridge's answer cut-off inside the crossing bound.
