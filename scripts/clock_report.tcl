@@ -18,6 +18,8 @@ set skew_tile 120.0
 set skew_crossing 120.0
 set targets [dict create clk_smp 650.0 clk_seq 765.0 clk_dac 765.0]
 set tolerance 30.0
+# The targets hold at SS. At TT and FF the means are compared with the same targets for reference only.
+set target_corner slow
 
 proc domain_of { clock } {
   switch -glob -- $clock {
@@ -105,9 +107,11 @@ puts $text ""
 puts $text "Arrivals are taken at the rising-edge register clock pins from the tile's clk_smp pin (hclk from its own"
 puts $text "pin), with propagated clocks and without the on-chip-variation derates. Clock gates, latches, macros and"
 puts $text "the clock-generation registers are not counted among the sinks. The insertion targets are set for the slow"
-puts $text "corner and have no tolerance in the specification. Means are compared with a window of $tolerance ps, the one"
-puts $text "that the Design plan (section Insertion delay and skew) allows, and a mean outside it is marked but does not"
-puts $text "fail the report. The skew, crossing-pair and reset-step limits fail it."
+puts $text "corner and have no tolerance in the specification. At that corner a domain's mean over the tile outside a"
+puts $text "window of $tolerance ps around its target, the one that the Design plan (section Insertion delay and skew) allows,"
+puts $text "fails the report. A partition's mean, and every mean at the typical and fast corners, is compared with the"
+puts $text "same target and marked, and does not fail it. The skew, crossing-pair and reset-step limits fail it at every"
+puts $text "corner."
 puts $text "Tile parasitics: [expr { $tile_spef == "" ? "none, DEVELOPMENT RUN, top figures are not results" : $tile_spef }]"
 puts $text "RC corner: $rc_note"
 puts $text ""
@@ -119,13 +123,20 @@ proc domain_row { record partition domain values limit } {
   set target [expr { [dict exists $::targets $domain] ? [format %.0f [dict get $::targets $domain]] : "" }]
   set difference [expr { $target == "" ? "" : [format %.1f [expr { $mean - $target }]] }]
   set insertion [expr { $target == "" ? "-" : (abs($difference) > $::tolerance ? "outside" : "within") }]
+  if { $insertion == "outside" && $record == "tile" && $::corner == $::target_corner } {
+    set insertion FAIL
+  }
   puts $::text [format "%-11s %-8s %6d %8.1f %8.1f %8.1f %8.1f %6.0f %5s %7s %8s  %s" $partition $domain $count $mean \
     $low $high $spread $limit $skew $target $difference $insertion]
   puts $::table [join [list $::corner $record $partition $domain "" $count [format %.1f $mean] [format %.1f $low] \
     [format %.1f $high] [format %.1f $spread] [format %.0f $limit] $target $difference [string tolower $skew] \
-    $insertion] ,]
+    [string tolower $insertion]] ,]
   if { $spread > $limit } {
     failure "skew $partition $domain [format %.1f $spread] ps, limit [format %.0f $limit] ps"
+  }
+  if { $insertion == "FAIL" } {
+    failure [format "insertion %s %s mean %.1f ps, %+.1f ps from its %s ps target, window %.0f ps" $partition $domain \
+      $mean $difference $target $::tolerance]
   }
   return [list $spread $mean $difference]
 }

@@ -39,7 +39,7 @@ define flat_session
 	test $$status -eq 0 && grep -Eq '^(flat|clocks) .*: PASS$$' $(3)
 endef
 
-.PHONY: flat-timing clock-report flat-timing-fault clock-report-fault clock-report-hops-fault
+.PHONY: flat-timing clock-report flat-timing-fault clock-report-fault clock-report-hops-fault clock-report-insertion-fault
 .PHONY: flat-timing-dev clock-report-dev flat-timing-fault-dev clock-report-fault-dev
 
 # setup and hold of the flat tile, one session for each mode and corner; every session runs
@@ -60,8 +60,8 @@ clock-report:
 	cat $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_BUILD)/clocks/$(corner).txt) > $(FLAT_BUILD)/clocks/clock_report.txt; \
 	test $$failed -eq 0
 
-# a release's register hops, checked when FLAT_HOPS names its list (eco/cutoff_hops.tsv for release 1.3)
-FLAT_HOPS ?=
+# register hops with a bound of their own, checked when FLAT_HOPS names a list
+FLAT_HOPS ?= scripts/clock_hops.tsv
 
 clock-report-%:
 	$(call flat_session,$*,scripts/clock_report.tcl,$(FLAT_BUILD)/clocks/$*.log,\
@@ -90,7 +90,7 @@ clock-report-fault:
 # Release 1.3's cut-off register moved onto the clock net of the rst_n pin register, which the reset chain clocks
 # about 154 ps earlier at SS, in copies of the tile netlist and SPEF. The hop row must fail on its bound, and
 # nothing else may fail but the crossing pairs, which count the moved register too.
-HOPS_FAULT_LIST ?= eco/cutoff_hops.tsv
+HOPS_FAULT_LIST ?= scripts/clock_hops.tsv
 HOPS_FAULT_MOVED ?= u_clocks.pin_reset_q[1]
 HOPS_FAULT_ONTO ?= u_clocks.pin_reset_q[0]
 
@@ -104,6 +104,24 @@ clock-report-hops-fault:
 	grep -Eq '^FAIL hop row [0-9]+ [a-z]+: [0-9]+ pairs beyond ' $(FLAT_BUILD)/hops_fault/clocks/slow.log
 	! grep '^FAIL' $(FLAT_BUILD)/hops_fault/clocks/slow.log \
 	  | grep -Ev '^FAIL (hop row [0-9]+ [a-z]+: [0-9]+ pairs beyond |crossing top clk_smp>)'
+
+# The net from the tile's clk_smp pin, in a copy of the tile SPEF, gets 10 kohm and 15 fF before each of its loads.
+# That delays every clk_smp sink and every divided clock alike, by about 170 ps at SS through the root mux cell, so
+# every domain mean with a target must fail its window, and nothing else may fail.
+INSERTION_FAULT_OHMS ?= 10000
+INSERTION_FAULT_FF ?= 15
+
+clock-report-insertion-fault:
+	mkdir -p $(FLAT_BUILD)/insertion_fault
+	python3 scripts/delay_clock_pin_net.py --spef $(subst {corner},slow,$(FLAT_TILE_SPEF)) --port clk_smp \
+	  --resistance $(INSERTION_FAULT_OHMS) --capacitance $(INSERTION_FAULT_FF) --out $(FLAT_BUILD)/insertion_fault/tile.spef
+	! $(flat_make) clock-report-slow FLAT_TILE_SPEF=$(FLAT_BUILD)/insertion_fault/tile.spef \
+	  FLAT_BUILD=$(FLAT_BUILD)/insertion_fault
+	for domain in clk_smp clk_seq clk_dac; do \
+	  grep -Eq "^FAIL insertion tile $$domain mean [0-9.]+ ps, \+[0-9.]+ ps from its [0-9]+ ps target" \
+	    $(FLAT_BUILD)/insertion_fault/clocks/slow.log || { echo "no insertion failure of $$domain"; exit 1; }; \
+	done
+	! grep '^FAIL' $(FLAT_BUILD)/insertion_fault/clocks/slow.log | grep -v '^FAIL insertion tile '
 
 $(addsuffix -dev,flat-timing clock-report flat-timing-fault clock-report-fault):
 	$(flat_make) $(@:-dev=) $(FLAT_DEV)
