@@ -10,11 +10,8 @@ include scripts/physical.mk
 include scripts/flat.mk
 include tools/handoff.mk
 include scripts/handoff.mk
-include scripts/eco.mk
-include tools/eco_synth.mk
-include tools/eco.mk
-include scripts/cutoff.mk
 include scripts/mutants.mk
+include scripts/directed.mk
 
 # function checks of sign-off on the sources
 bench-%:
@@ -81,8 +78,7 @@ CI_CHECKS = bench-channel bench-tile divider-phase divider-phase-fault xprop xpr
   check-floorplan-case slvt-channel slvt-tile slvt-case \
   scan-flush scan-flush-fault scan-flush-mux-fault xprop-final divider-phase-final divider-phase-final-fault \
   early-channel early-tile \
-  eco-directed eco-directed-release eco-bench eco-xprop eco-divider-phase eco-synth eco-equiv eco-netlist eco-netlist-fault eco-frozen-list \
-  cutoff-directed cutoff-bench cutoff-mutants cutoff-xprop cutoff-divider-phase cutoff-synth cutoff-equiv
+  setfreq-restart setfreq-restart-fault load-bridge-directed load-bridge-mutants flow-slack-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -97,29 +93,15 @@ ci:
 # full sign-off of each level, the partition first, from layouts rebuilt to GDS
 signoff-channel: channel-gds
 signoff-tile: tile-gds signoff-channel
-signoff-tile_eco: eco-repair signoff-tile
-signoff-tile_cutoff: eco-repair cutoff-repair signoff-channel
 signoff-%:
 	signoff run signoff/$*.toml
 
 # sign-off and the project's own checks on the final layouts and netlists
 SIGNOFF_OWN_CHECKS = scan-flush xprop-final divider-phase-final physical slvt-channel-final slvt-tile-final \
-  flat-timing clock-report
+  flat-timing clock-report clock-report-hops-fault clock-report-insertion-fault handoff handoff-check
 
 # The utilization check also reads each level's placed DEF, which the layouts to GDS leave as a database only.
-# Release 1.3 is release 1.1's channel and release 1.1's tile with release 1.2's ECO and then its own: both ECOs are
-# made, and the channel and the release 1.3 tile are signed off, with the own checks on their layouts. Release 1.1's
-# and release 1.2's tile sign-offs stay runnable as signoff-tile and signoff-tile_eco.
-signoff: signoff-channel tile-gds channel-place tile-place signoff-tile_cutoff
-	@failed=0; \
-	for check in slvt-channel-final cutoff-checks; do \
-	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
-	done; \
-	test $$failed -eq 0
-
-# release 1.1's own checks on its final layouts, which release 1.3's make signoff no longer runs
-own-checks-release-1-1:
+signoff: signoff-channel signoff-tile channel-place tile-place
 	@failed=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "=== $$check"; \
@@ -130,4 +112,4 @@ own-checks-release-1-1:
 slvt-%-final: %-final
 	python3 scripts/check_slvt.py --def $(BUILD)/$*/flow/results/asap7/$*/base/6_final.def
 
-.PHONY: all bench early place ci signoff divider-phase divider-phase-fault own-checks-release-1-1
+.PHONY: all bench early place ci signoff divider-phase divider-phase-fault

@@ -90,7 +90,7 @@ modes = ["func"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_in*", "rst_sync", "ld_req", "ld_write", "ld_addr*", "ld_wdata*", "fb_state*", "fb_valid", "fpt_valid", "fpt_data*", "start"]
+name = ["scan_in*", "scan_en", "rst_sync", "ld_req", "ld_write", "ld_addr*", "ld_wdata*", "fb_state*", "fb_valid", "fpt_valid", "fpt_data*", "start"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 

@@ -80,7 +80,7 @@ modes = ["func"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
