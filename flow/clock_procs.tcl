@@ -69,6 +69,7 @@ proc slow_arrival { iterm clock } {
 
 # buffers ahead of every load of a root until the domain's mean reaches a target
 proc delay_root { net clock target name location } {
+  set first $net
   set count 0
   set mean [lindex [domain_means slow $clock] 1]
   set previous $mean
@@ -84,6 +85,40 @@ proc delay_root { net clock target name location } {
     }
   }
   utl::info FLW 976 [format "%s root delayed by %d buffers, mean %.1f ps against %.1f" $clock $count $mean $target]
+
+  # A root cell adds about 20 ps, so a trim cell ahead of the first one, where it drives that cell alone, takes the
+  # mean nearer the target when it falls short.
+  if { $count == 0 || $mean >= $target } {
+    return
+  }
+  set error [expr { $target - $mean }]
+  set trim_net [buffer_loads $first [loads_of $first] $::env(CLOCK_ROOT_CELL) ${name}_trim $location]
+  set trim [[ord::get_db_block] findInst ${name}_trim]
+  set best {}
+  foreach cell $::env(CLOCK_TRIM_CELLS) {
+    $trim swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [lindex [domain_means slow $clock] 1]
+    if { abs($trial - $target) < $error } {
+      set best $cell
+      set error [expr { abs($trial - $target) }]
+    }
+  }
+  if { $best != {} } {
+    $trim swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    utl::info FLW 978 [format "%s root trimmed by %s, mean %.1f ps against %.1f" $clock $best \
+      [lindex [domain_means slow $clock] 1] $target]
+    return
+  }
+  foreach iterm [loads_of $trim_net] {
+    $iterm disconnect
+    $iterm connect $first
+  }
+  set ::clock_cells [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $::clock_cells $trim] $trim_net]
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $trim_net
+  estimate_parasitics -placement
 }
 
 # scan_clk from its port through a buffer there, then along a chain of repeaters, one at each pin of the list in

@@ -72,7 +72,27 @@ foreach pin $channel_pins {
       utl::error FLW 982 "a buffer at [$inst getName]/clk_smp added no delay"
     }
   }
-  utl::info FLW 983 [format "%s/clk_smp: %d buffers, %.1f ps against %.1f" [$inst getName] $count $arrival $pin_target]
+  # The last buffer, which drives the pin alone, takes the flavour and size that bring the pin nearest its target.
+  set cell {}
+  if { $count > 0 } {
+    set last [$block findInst clk_[$inst getName]_delay[expr { $count - 1 }]]
+    set cell [[$last getMaster] getName]
+    set error [expr { abs($arrival - $pin_target) }]
+    foreach trial_cell [lsort -unique [concat $tap_cell $::env(CLOCK_TRIM_CELLS)]] {
+      $last swapMaster [[ord::get_db] findMaster $trial_cell]
+      estimate_parasitics -placement
+      set trial [slow_arrival $pin clk_smp]
+      if { abs($trial - $pin_target) < $error } {
+        set cell $trial_cell
+        set error [expr { abs($trial - $pin_target) }]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set arrival [slow_arrival $pin clk_smp]
+  }
+  utl::info FLW 983 [format "%s/clk_smp: %d buffers, the last %s, %.1f ps against %.1f" [$inst getName] $count $cell \
+    $arrival $pin_target]
 }
 
 # sample root of the top
@@ -138,12 +158,9 @@ set smp_tree [buffer_loads $smp_root $smp_loads $root_cell clk_smp_delay_root [l
 delay_root $smp_tree clk_smp $smp_target clk_smp_delay [list $mux_x $mux_y]
 
 # divider tap
-# The top's sequencer tree aims CLOCK_TOP_SEQ_LEAD before the partitions' divided target, so that the load bridge's
-# answer registers lie within the crossing bound of r1 (pin_reset_q[1]), which cuts their answers off from the
-# sample tree.
 set count 1
 set seq_mean [lindex [domain_means slow clk_seq] 1]
-set top_seq_target [expr { $divided_target - $::env(CLOCK_TOP_SEQ_LEAD) }]
+set top_seq_target $divided_target
 set added 0
 while { $seq_mean < $top_seq_target - $added / 2 } {
   set before $seq_mean
@@ -155,7 +172,24 @@ while { $seq_mean < $top_seq_target - $added / 2 } {
     utl::error FLW 984 "a buffer on the divider tap added no delay"
   }
 }
-utl::info FLW 985 [format "divider tap: %d buffers, clk_seq mean %.1f ps against %.1f" $count $seq_mean $top_seq_target]
+# A tap cell adds about 20 ps, so the last one takes the flavour and size that bring the mean nearest the target.
+set last [$block findInst clk_gen_tap[expr { $count - 1 }]]
+set best [[$last getMaster] getName]
+set error [expr { abs($seq_mean - $top_seq_target) }]
+foreach cell [lsort -unique [concat $tap_cell $::env(CLOCK_TRIM_CELLS)]] {
+  $last swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+  set trial [lindex [domain_means slow clk_seq] 1]
+  if { abs($trial - $top_seq_target) < $error } {
+    set best $cell
+    set error [expr { abs($trial - $top_seq_target) }]
+  }
+}
+$last swapMaster [[ord::get_db] findMaster $best]
+estimate_parasitics -placement
+set seq_mean [lindex [domain_means slow clk_seq] 1]
+utl::info FLW 985 [format "divider tap: %d buffers, the last %s, clk_seq mean %.1f ps against %.1f" $count $best $seq_mean \
+  $top_seq_target]
 
 # The sequencer reset register samples s9 across the crossing, so it leaves its leaf buffer for the net ahead
 # of it, at the early end of its domain, and s9 can sit lower.

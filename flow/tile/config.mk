@@ -53,14 +53,10 @@ export CLOCK_DIVIDED_INSERTION = 765
 # the tree stage's estimate, and its reset chain 27 ps further than its sequencer tree; the targets at the tree
 # stage and the lead of the divided domains' reset step carry these differences (a lead of 80 ps gave 94.5 with
 # the sequencer reset register on its leaf buffer, 115 ps ahead of it 100.5 ps with steps up to 59.9 ps).
-# With the partitions' sample tree 29 ps shorter inside, the tile adds more delay at their pins, and the routed
-# means came out 30 to 48 ps before the targets with an allowance of 20 ps (run R13).
-export CLOCK_ROUTE_ALLOWANCE = 45
+# The partitions' pins and the top's trees came out 22 to 43 ps before their tree-stage arrivals after routing
+# (runs R13 and R14, with the last delay cell of each pin and tap not yet trimmed).
+export CLOCK_ROUTE_ALLOWANCE = 30
 export CLOCK_RESET_LEAD = 120
-# The top's sequencer tree lies this far before the partitions' divided target at the tree stage (ps): at the
-# partitions' offset, r1 to the load bridge's answer registers came out at 127 to 132 ps after routing, over the
-# plan's crossing bound of 120 (run R13).
-export CLOCK_TOP_SEQ_LEAD = 25
 
 # hold margins (ps)
 # With 10 ps on run R6, sign-off read the top's worst hold at FF 10 ps lower than the flow, on the shift-mode path
