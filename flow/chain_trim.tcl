@@ -3,12 +3,13 @@
 # two of them over the plan's 60 ps). The chain's buffers are swapped between threshold flavours, whose layouts
 # are the same, so that no wire changes. Each cell's effect is measured on extracted wires at the slow corner, and
 # the fewest swaps are kept that bring every step to CHAIN_STEP_AIM, or as near as any set does. The top level
-# must stay within CHAIN_CROSSING_MAX of the sequencer reset register (CHAIN_RESET_REGISTER), and the port register
+# must stay within CHAIN_CROSSING_MAX of the latest of the divided domains' reset registers (CHAIN_RESET_REGISTERS,
+# each named with its clock), and the port register
 # (CHAIN_PORT_REGISTER) may only come earlier, by at most CHAIN_PORT_SHIFT_MAX: at the tile the rst_n register,
 # whose hold has only the 60 ps minimum budget, and in a partition s0, which sign-off holds near the sample mean.
 source $::env(HOOK_DIR)/clock_report.tcl
 source $::env(HOOK_DIR)/clock_procs.tcl
-global level_pins port_pin reset_pin level_count base reset_arrival options best current
+global level_pins port_pin reset_pins level_count base reset_arrival options best current
 
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -18,7 +19,7 @@ read_spef $::env(RESULTS_DIR)/chain_trim.spef
 # chain levels and their buffers
 set level_pins [dict create]
 set port_pin {}
-set reset_pin {}
+set reset_pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match "*.u_divider.*" $name] && [$inst findITerm CLK] != "NULL" } {
@@ -26,17 +27,23 @@ foreach inst [$block getInsts] {
   } elseif { [regexp {\.u_reset[a-z_]*\.step_q\\?\[([0-9]+)\\?\]} $name -> index] && $index <= 9 } {
     dict lappend level_pins [expr { $index <= 4 ? 5 - $index : $index - 4 }] [$inst findITerm CLK]
   }
-  # the port register and the divided domain's reset register, named without escapes
+  # the port register and the divided domains' reset registers, named without escapes
   set plain [string map {\\ {}} $name]
   if { [string first $::env(CHAIN_PORT_REGISTER) $plain] == 0 } {
     set port_pin [$inst findITerm CLK]
-  } elseif { [string first $::env(CHAIN_RESET_REGISTER) $plain] == 0 } {
-    set reset_pin [$inst findITerm CLK]
+  }
+  foreach entry $::env(CHAIN_RESET_REGISTERS) {
+    lassign [split $entry :] register clock
+    if { [string first $register $plain] == 0 } {
+      lappend reset_pins [list [$inst findITerm CLK] $clock]
+    }
   }
 }
 set level_count [expr { [dict size $level_pins] - 1 }]
-if { $level_count < 3 || ![dict exists $level_pins 0] || $port_pin == {} || $reset_pin == {} } {
-  utl::error FLW 960 "reset chain not found: [dict size $level_pins] levels, port register '$port_pin', reset register '$reset_pin'"
+if { $level_count < 3 || ![dict exists $level_pins 0] || $port_pin == {}
+     || [llength $reset_pins] != [llength $::env(CHAIN_RESET_REGISTERS)] } {
+  utl::error FLW 960 "reset chain not found: [dict size $level_pins] levels, port register '$port_pin',\
+    [llength $reset_pins] of the reset registers $::env(CHAIN_RESET_REGISTERS)"
 }
 set cells [dict create]
 for { set level 1 } { $level <= $level_count } { incr level } {
@@ -82,7 +89,11 @@ proc swap { inst cell } {
 
 # effect of each flavour of each buffer on every level and the port register
 set base [chain_arrivals]
-set reset_arrival [slow_arrival $reset_pin clk_seq]
+# the latest of the divided domains' reset registers
+proc reset_arrival {} {
+  return [tcl::mathfunc::max {*}[lmap entry $::reset_pins { slow_arrival {*}$entry }]]
+}
+set reset_arrival [reset_arrival]
 set options [dict create]
 dict for {level insts} $cells {
   set choices [list [list 0 [lrepeat [llength $base] 0.0] {}]]
@@ -152,7 +163,7 @@ set current {}
 search 1 [lrepeat [llength $base] 0.0]
 
 set before_steps [chain_steps $base]
-utl::info FLW 962 [format "reset chain steps %s ps, top level %.1f ps before the sequencer reset register" \
+utl::info FLW 962 [format "reset chain steps %s ps, top level %.1f ps before the latest reset register" \
   [join [lmap step $before_steps { format %.1f $step }] " "] [expr { $reset_arrival - [lindex $base $level_count] }]]
 if { $best == {} } {
   utl::warn FLW 963 "no set of swaps keeps the crossing and the port register; chain left as routed"
@@ -167,8 +178,8 @@ if { $best == {} } {
   write_spef $::env(RESULTS_DIR)/chain_trim.spef
   read_spef $::env(RESULTS_DIR)/chain_trim.spef
   set arrivals [chain_arrivals]
-  utl::info FLW 965 [format "reset chain steps %s ps after %d swaps, top level %.1f ps before the sequencer reset register, port register %.1f ps (was %.1f)" \
+  utl::info FLW 965 [format "reset chain steps %s ps after %d swaps, top level %.1f ps before the latest reset register, port register %.1f ps (was %.1f)" \
     [join [lmap step [chain_steps $arrivals] { format %.1f $step }] " "] [llength [lindex $best 1]] \
-    [expr { [slow_arrival $reset_pin clk_seq] - [lindex $arrivals $level_count] }] [lindex $arrivals end] \
+    [expr { [reset_arrival] - [lindex $arrivals $level_count] }] [lindex $arrivals end] \
     [lindex $base end]]
 }

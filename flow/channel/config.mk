@@ -36,11 +36,13 @@ export CLOCK_TAPS_TCL = $(HOOK_DIR)/clock_taps.tcl
 export CLOCK_DIVIDED_OFFSET = 111
 # Reset chain steps evened out on the routed database at the slow corner (ps), as at the tile: routing moved the
 # levels by -7 to +16 ps from their estimates, and one step came out at 61.3 ps against the plan's 60 (run R13).
-# s0 is the rst_sync port register and may only come earlier, and s9 stays within the crossing bound of the
-# sequencer reset register.
+# s0 is the rst_sync port register and may only come earlier, and s9 stays within the crossing bound of both
+# divided reset registers. A partition alone times its divided clocks from the constraints' loop latency, which
+# read the crossing 23.3 ps shorter than the tile's clock report (run R15: 91.1 against 114.4 ps), so the bound
+# here is the plan's 120 ps less that and a margin of 5 ps.
 export ROUTED_CHAIN_TRIM = $(HOOK_DIR)/chain_trim.tcl
 export CHAIN_STEP_AIM = 56
-export CHAIN_CROSSING_MAX = 115
+export CHAIN_CROSSING_MAX = 92
 export CHAIN_PORT_SHIFT_MAX = 8
 export CHAIN_PORT_REGISTER = u_clocks.u_reset.step_q[0]
-export CHAIN_RESET_REGISTER = u_clocks.u_reset.seq_reset_q
+export CHAIN_RESET_REGISTERS = u_clocks.u_reset.seq_reset_q:clk_seq u_clocks.u_reset.dac_reset_q:clk_dac

@@ -83,4 +83,4 @@ export CHAIN_STEP_AIM = 56
 export CHAIN_CROSSING_MAX = 115
 export CHAIN_PORT_SHIFT_MAX = 8
 export CHAIN_PORT_REGISTER = u_clocks.pin_reset_q[0]
-export CHAIN_RESET_REGISTER = u_clocks.u_reset_align.seq_reset_q
+export CHAIN_RESET_REGISTERS = u_clocks.u_reset_align.seq_reset_q:clk_seq
