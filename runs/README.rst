@@ -336,3 +336,43 @@ Each run that decided something has a record beside this table. ``signoff.csv`` 
      - 0 (DRC deck)
      - 22,107 and 113,626 (core)
      - Release 1.3: the load bridge's answer cut-off inside the crossing bound
+   * - R13
+     - channel, tile
+     - both levels from the RTL with the table owner mend, the load bridge patches folded in and the new shift constraints, release 1.1's flow: route, sign-off of both levels, own clock report and flat timing
+     - channel 21.7, tile 5.1 (tree stage, func, SS)
+     - 0
+     - clock report FAIL: crossing pairs up to 132.0 ps, a step of 61.3 ps; flat timing passes
+     - not read
+     - 0 (router)
+     - 22,107 and 113,626 (core)
+     - Release 1.4: the table owner mend, shift constraints for gated registers, and both levels laid out again
+   * - R14, R15
+     - channel, tile
+     - development layouts with the clock delays trimmed: R14 (channel offset 111, channel chain trim, allowance 45, lead 25), R15 (trim cells at roots, pins and tap, allowance 30); R15 signed off at both levels
+     - R15 channel 18.7, tile 88.8 (func, SS)
+     - 0
+     - R14 clock report FAIL (crossing 121.9 ps); R15 PASS (crossing 119.0 ps)
+     - not read
+     - 0 (router and DRC deck)
+     - 22,107 and 113,626 (core)
+     - Release 1.4: the table owner mend, shift constraints for gated registers, and both levels laid out again
+   * - R16
+     - channel, tile
+     - clean checkout of 19ea2d2: both levels to GDS, whole sign-off of both, own checks (make signoff stopped at the channel's record check, the rest run by hand)
+     - channel 18.7, tile 45.6 (func, SS)
+     - 0
+     - channel 5.6 (shift, FF), tile 9.2 (func, SS)
+     - not read
+     - 0 (DRC deck)
+     - 22,107 and 113,626 (core)
+     - Release 1.4: the table owner mend, shift constraints for gated registers, and both levels laid out again
+   * - R17, F13
+     - channel, tile
+     - ``make signoff`` on a clean checkout of 3cf528c (release 1.4) with an empty HOME and build folder; then ``signoff run --release`` on both levels
+     - channel 18.7, tile 45.6 (func, SS)
+     - 0
+     - channel 5.6 (shift, FF), tile 9.2 (func, SS)
+     - not read
+     - 0 (DRC deck)
+     - 22,107 and 113,626 (core)
+     - Release 1.4: the table owner mend, shift constraints for gated registers, and both levels laid out again
