@@ -82,3 +82,8 @@ Release 1.3 change
 ------------------
 
 Release 1.3 changes the RTL only through a second patch in eco/, applied after release 1.2's to a copy (Design plan, section Load bridge across a sample reset). The reason is a failing check rather than a failing test: release 1.2's own clock report missed the plan's crossing bound on the 34 pairs from the rst_n pin register to the bridge's answer registers (256.4 ps at SS against 120). The patch takes the cut-off from the rst_n pipeline's second register and gives the hclk side the rule for an answer that leaves its synchronizer together with the low ready. The locked bench, coverage and mutant bars, the directed test at both ends of the hclk range, the four-state reset check and the divider phase pass on the copy (run E2 and CI), and eleven mutants of the new logic give the outcomes of ``eco/tests/mutants/expected.tsv`` (``runs/r12_release_1_3.rst``).
+
+Release 1.4 change
+------------------
+
+Release 1.4 changes the frozen RTL itself, since both levels are laid out again in one run. Release 1.2's and 1.3's load bridge patches are folded into ``rtl/`` as they were, and the channel's table client (``rtl/fpt_client.sv``) carries the owner of each table request along an eight-stage delay line to its reply, in place of one owner register that a SETFREQ after a STOP and a restart overwrote before the earlier reply was written (27 registers more in each channel; 42,957 cells at synthesis against 42,867). The reason is a failing case of the Interface chapter's Generator queue section, now a directed test at the channel pins. No port, clock or memory changed, and the outline stays frozen.
