@@ -453,7 +453,7 @@ Load bridge and the sample reset
 
 Memory and table accesses cross from hclk to clk_seq through the load bridge, and hreadyout stays low until the answer returns, so writes are never posted. The bridge sees tile_ready through a synchronizer, and ID.ready is its view, which follows tile_ready within three hclk rising edges. While ID.ready is 0, every transfer to a target behind the bridge (the channels, the shared table and the tile's clk_seq registers) ends with ERROR and changes nothing. After a sample reset, software must read ID until ready is 1 before the next such transfer.
 
-From release 1.3, the sample side gives no answer after the clk_smp edge that follows the one at which the pin register samples rst_n low (release 1.2: after that edge itself). A transfer that it answered by then ends with that answer, OKAY or ERROR, with its read data, within 40 clk_smp edges of the edge that samples rst_n low, for hclk from 192.3 to 200 MHz (Interface, section AHB-Lite slave). One that it had not answered ends with ERROR, and its word may or may not have been written, so software must take an ERROR around a sample reset to mean that the word is unknown, and write it again once ID.ready is 1. In release 1.1 the bridge cleared its acknowledge and response on the sample reset, so an answered write could end with ERROR, and a refused access or a read could end OKAY with zero data (Design plan, section Load bridge across a sample reset). A lane write is a read-modify-write of its word, so writing it again is harmless.
+From release 1.3, the sample side gives no answer after the clk_smp edge that follows the one at which the pin register samples rst_n low (release 1.2: after that edge itself). A transfer that it answered by then ends with that answer, OKAY or ERROR, with its read data, within 40 clk_smp edges of the edge that samples rst_n low if it ends OKAY and within 48 if it ends with ERROR, for hclk from 192.3 to 200 MHz (Interface, section AHB-Lite slave). One that it had not answered ends with ERROR, and its word may or may not have been written, so software must take an ERROR around a sample reset to mean that the word is unknown, and write it again once ID.ready is 1. In release 1.1 the bridge cleared its acknowledge and response on the sample reset, so an answered write could end with ERROR, and a refused access or a read could end OKAY with zero data (Design plan, section Load bridge across a sample reset). A lane write is a read-modify-write of its word, so writing it again is harmless.
 
 Scan
 ----

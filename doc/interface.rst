@@ -289,7 +289,7 @@ rst_n is sampled by a register at the pin and carried to all nine dividers throu
 
 After rst_n is sampled low, every sample domain is in reset, and tile_ready and the partitions' clk_seq outputs are low, within 16 clk_smp cycles, and the DAC words are zero within 18. A partition samples rst_sync three clk_smp edges after the pin register samples rst_n.
 
-While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While tile_ready is low, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. For the load bridge, the sample reset asserts at the clk_smp edge at which the pin register samples rst_n low, and the sample side gives no answer after the clk_smp edge that follows it. An answer raised at a clk_seq edge up to and including that next clk_smp edge is kept, and none is raised at a later edge. A transfer that the sample side has not answered by then ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered by then ends with that answer: OKAY, or ERROR where the target refused the access, and the read data of a read. An OKAY write then took place. Such a transfer ends within 40 clk_smp edges after rst_n is sampled low. A load request already sent to a channel is either completed in full or not at all.
+While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge sees tile_ready through a synchronizer, and ID.ready is its view: ready rises three hclk rising edges after tile_ready rises, at most, and falls at most three hclk rising edges after tile_ready falls. While tile_ready is low, every AHB transfer to a target behind the load bridge (the channels, the table and the clk_seq registers of the tile) is answered with ERROR and changes nothing. Software that follows a sample reset reads ID until ready is 1, and the next transfer is then taken. For the load bridge, the sample reset asserts at the clk_smp edge at which the pin register samples rst_n low, and the sample side gives no answer after the clk_smp edge that follows it. An answer raised at a clk_seq edge up to and including that next clk_smp edge is kept, and none is raised at a later edge. A transfer that the sample side has not answered by then ends with ERROR, and its word may or may not have been written. A transfer that the sample side answered by then ends with that answer: OKAY, or ERROR where the target refused the access, and the read data of a read. An OKAY write then took place. Such a transfer ends within 40 clk_smp edges after rst_n is sampled low if it ends OKAY, and within 48 if it ends with ERROR. A load request already sent to a channel is either completed in full or not at all.
 
 AHB reset
 ~~~~~~~~~
@@ -305,7 +305,7 @@ A transfer gets a two-cycle ERROR response (hreadyout low with hresp high, then 
 
 Transfers to the ID register take one wait state. Errors that the address alone decides (size, alignment, unmapped addresses, including those inside a channel window, and writes to read-only registers) are answered at once. Every other transfer crosses to clk_seq through the load bridge, and hreadyout stays low until the answer has returned. Writes are never posted. A transfer through the load bridge has at most 10 wait states, and the first transfer after an AHB reset at most 9.
 
-The load bridge supports hclk from 192.3 to 200 MHz (period 5.0 to 5.2 ns). The constraints time every hclk path at 200 MHz, and at 5.2 ns a kept transfer, which ends at worst five hclk periods after its answer, still ends within the 40 clk_smp edges of section Sample reset. Below 192.3 MHz the load bridge does not keep that bound.
+The load bridge supports hclk from 192.3 to 200 MHz (period 5.0 to 5.2 ns). The constraints time every hclk path at 200 MHz, and at 5.2 ns a kept transfer, which ends at worst five hclk periods after its answer if it ends OKAY and six if it ends with ERROR (the two-cycle ERROR response), still ends within the 40 clk_smp edges (OKAY) and 48 clk_smp edges (ERROR) of section Sample reset. Below 192.3 MHz the load bridge does not keep that bound.
 
 Address map
 ~~~~~~~~~~~
