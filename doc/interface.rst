@@ -294,7 +294,7 @@ While tile_ready is low, start_strobe and fb_valid are ignored. The load bridge 
 AHB reset
 ~~~~~~~~~
 
-hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side without an answer, and the sample side takes no new request until it has ended, so the first transfer after the reset may wait longer than usual. ID.ready reads 0 in the first three hclk cycles after hresetn is released, and a transfer to a target behind the bridge in those cycles waits until those cycles end, and is then taken or refused as tile_ready stands.
+hresetn is synchronous to hclk and is the synchronous reset of every hclk register, with no synchronizer. An AHB transfer whose address phase is in the first hclk cycle after hresetn is sampled high is taken normally. While hresetn is low, hreadyout is high and hresp is OKAY. A transfer cut off by the AHB reset before its request was sent to the sample side is dropped. One that was already sent is completed by the sample side without an answer, and the sample side takes no new request until it has ended. ID.ready reads 0 in the first three hclk cycles after hresetn is released, and a transfer to a target behind the bridge in those cycles waits until those cycles end, and is then taken or refused as tile_ready stands.
 
 AHB-Lite slave
 --------------
@@ -440,7 +440,7 @@ Order where requests meet
    * - table requests from several channels in one cycle
      - each answered at its own fixed latency, in any slot phase
    * - an FPT_SWAP arming and a start strobe in the same cycle
-     - the swap waits for the next start strobe
+     - a swap that was already armed takes place, and the new arming waits for the next start strobe
    * - an FPT_SWAP disarming and a start strobe in the same cycle
      - the swap takes place
    * - an FPT_SWAP and a SETFREQ whose table request is in flight

@@ -83,7 +83,6 @@ Known weaknesses:
 - Every Liberty arc of the hand-off views carries the 5% on-chip variation, early and late (the clock-to-output arcs are scaled after writing), and the chip applies no derate to them (integration notes). The hand-off SDC of each mode and corner names its port budgets' reference pins and sources no file; the divided clocks' source latency in the channel's SDC is still measured when it is loaded. There is no shift-mode Liberty (integration notes, section Hand-off views).
 - The DEF and GDS bytes differ between two builds from one source, while the databases, netlists, views and SPEF are identical.
 - The Interface chapter bounds the end of a kept ERROR across a sample reset at 48 clk_smp edges after rst_n is sampled low (1 + 6P/T at P = 5.2 ns, one hclk period more than a kept OKAY for the two-cycle ERROR response). That figure is derived; the directed load bridge test checks the 40-edge bound of a kept OKAY alone.
-- Two statements of the Interface chapter are wrong as written, and stand unchanged: one ordering row, and the reason given for a longer wait. The ordering table's row "an FPT_SWAP arming and a start strobe in the same cycle: the swap waits for the next start strobe" does not hold when a swap is already armed: the armed swap then takes place at that strobe and the new arming stays armed (read from the RTL of the shared table). Section AHB reset gives an unfinished earlier access as the reason why the first transfer after an AHB reset may wait longer. By reading the RTL, that access is not what holds it: with hresetn low for its minimum of two hclk cycles, an access withdrawn by the reset ends on the sample side (at most about seven clk_seq cycles after it was taken) before the new request can reach it, and an acknowledge raised before the reset falls within 5.33 ns of the request's fall, while the hclk side's acknowledge synchronizer is still held in reset. The three settle cycles hold the first request, which gives the chapter's bound of 9 wait states for that transfer. No test checks either statement.
 
 ## Use
 
